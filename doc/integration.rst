@@ -19,8 +19,8 @@ The outline is an L. Its bounding box is 1.6 times as wide as it is tall,
 and the frame-buffer compression block sits in the notch at the northeast
 corner, which takes 40% of the width and half the height. Nothing of
 Termite-ROP enters the notch: no cell, wire or supply strap. The
-dimensions are fixed at the first synthesis from the measured area at 54%
-utilisation, and the abstract LEF gives them.
+outline is frozen with the RTL: a bounding box of 198.720 x 124.200 um with
+the notch from (119.232, 62.100), which the abstract LEF gives.
 
 The interfaces and the edges that carry their pins are given in the
 following table.
@@ -185,6 +185,18 @@ block carry power only. The static IR drop inside the block is at most 3%
 on each rail, measured from its M9 feed points. The drop of the chip grid
 adds to it, so the chip's own share of the total limit is reduced by the
 block's. Each SRAM is assumed to draw 3.5 mW.
+
+The block's M9 straps run north to south in VSS and VDD pairs every
+21.6 um, the first pair at x = 5.36 um. The block is signed off with the
+chip's power bumps on a lattice of 43.2 um in x and 31.05 um in y, the
+first at (7.76, 15.525) um, centred on every second strap pair, with VSS
+and VDD alternating from bump to bump in both directions. Each bump is a
+16 um pad that joins the M9 strap of its own net under it, taken as three
+feed points 6 um apart along the strap. That gives eight bumps on each
+rail, since the bumps over the notch land on the neighbour. The chip must
+land its bumps on the same lattice, aligned to the block's origin, or
+repeat the drop analysis with its own. ``scripts/power_sources.py`` writes
+the feed points from the floorplan into the sign-off configuration.
 
 9. Hand-off Views
 =================

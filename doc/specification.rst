@@ -597,13 +597,34 @@ follows from the area of cells and SRAMs as::
 
     W H = (cell area + SRAM area) / (0.54 x 0.8) = (cell area + SRAM area) / 0.432
 
-The dimensions are fixed at the first synthesis. The SRAM area rests on an
-abstract, so it is an estimate.
+The SRAM area rests on an abstract, so every area below is an estimate.
 
-At the trial placement (run r05, flat synthesis) the scan-swapped cells
-took 6,399.7 um2 and the six SRAMs 3,498.3 um2, which gave a box of
-198.720 x 124.200 um with the notch from (119.232, 62.100), after rounding
-to the row and track grid. The outline is frozen at RTL freeze.
+The RTL is frozen at commit 0a2c022. After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test, and the outline
+below stays fixed.
+
+On the frozen synthesis (flat, run r05) the scan-swapped cells take
+6,399.7 um2 and the six SRAMs 3,498.3 um2, so at 54% the L core must hold
+9,898.0 / 0.54 = 18,329.6 um2. The core is the L inset by a 2.16 um margin
+on every edge, the notch's inner edges included, so its area is
+(W - 4.32)(H - 4.32) - 0.4 W x 0.5 H. With W = 1.6 H this gives
+H = 124.07 um. The height is rounded to the 1.08 um grid of four rows, the
+width and the notch's west edge to the 0.432 um track grid. The frozen
+outline is given in the following table.
+
+============================  =========================================
+Figure                        Value
+============================  =========================================
+Bounding box                  198.720 x 124.200 um (1.600:1)
+Bounding box area             24,681.0 um2
+Notch                         x from 119.232 um, y from 62.100 um
+Die (the L)                   19,744.8 um2
+L core                        18,368.5 um2, 53.9% utilised at floorplan
+============================  =========================================
+
+The flow holds the height at 124.2 um (``DIE_HEIGHT_UM`` in
+``flow/pnr.mk``), so a later netlist changes the utilisation, not the
+outline.
 
 14. Floorplan and Clocking
 ==========================

@@ -20,8 +20,8 @@ ASAP7_VT_FLAVOURS ?= R L SL
 
 CORE_UTILISATION  ?= 0.54
 MACRO_HALO_UM     ?= 2.16
-# Empty until RTL freeze, then the frozen height of the outline in um
-DIE_HEIGHT_UM     ?=
+# Frozen height of the outline in um, from the RTL freeze's synthesis
+DIE_HEIGHT_UM     ?= 124.2
 
 # ------------------------------------------------------------------------------
 # Placement and routing settings
@@ -164,7 +164,14 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/gds.stamp $(RESULTS_DIR)/final.def
 	  -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py
 
-.PHONY: floorplan place cts route eco final gds check-floorplan drain-pin-order FORCE
+# Feed points for the sign-off's drop analysis, from the floorplan's straps
+$(RESULTS_DIR)/termite_rop.power.toml: $(RESULTS_DIR)/2_floorplan.odb scripts/power_sources.py
+	$(OPENROAD_RUN) -python scripts/power_sources.py $< $@
+
+power-sources: $(RESULTS_DIR)/termite_rop.power.toml
+	cp $< signoff/termite_rop.power.toml
+
+.PHONY: floorplan place cts route eco final gds check-floorplan drain-pin-order power-sources FORCE
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
 cts: $(RESULTS_DIR)/4_cts.odb

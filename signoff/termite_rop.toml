@@ -2,7 +2,7 @@
 # termite_rop.toml    Sign-off configuration of the flat block
 # ------------------------------------------------------------------------------
 
-include = "signoff/termite_rop.limits.toml"
+include = ["signoff/termite_rop.limits.toml", "signoff/termite_rop.power.toml"]
 design  = "design.json"
 
 related_clocks = [["core_clk", "cfg_clk"]]
@@ -42,6 +42,11 @@ model = ["views/sram_1r1w_128x64.v"]
 [[rebuilt]]
 committed = "views/*"
 built     = "build/views/*"
+
+# Feed points under the chip's power bumps, found on the floorplan's straps
+[[rebuilt]]
+committed = "signoff/termite_rop.power.toml"
+built     = "$results/termite_rop.power.toml"
 
 # ------------------------------------------------------------------------------
 # Resets
