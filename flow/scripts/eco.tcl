@@ -47,6 +47,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# The repair needs parasitics on the nets that it creates, or it falls back
+# to wire load models (EST-0027) and judges its own changes wrongly. Global
+# route estimates are a little pessimistic against the extracted wires.
+estimate_parasitics -global_routing
+
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
