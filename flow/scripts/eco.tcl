@@ -8,6 +8,13 @@ set results_dir $::env(RESULTS_DIR)
 read_db $results_dir/5_route.odb
 source $script_dir/stage_setup.tcl
 read_tree_constraints
+
+# The repair needs an estimate for the nets that it changes, or it falls
+# back to wire load models (EST-0027) and misjudges its own changes. The
+# placement estimate comes first, and the extracted SPEF then replaces it
+# on every net that stays as routed. Global-route estimates stop here with
+# RSZ-0074 on the routed database.
+estimate_parasitics -placement
 read_routed $results_dir/5_route.spef
 
 set block [ord::get_db_block]
@@ -47,10 +54,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# The repair needs parasitics on the nets that it creates, or it falls back
-# to wire load models (EST-0027) and judges its own changes wrongly. Global
-# route estimates are a little pessimistic against the extracted wires.
-estimate_parasitics -global_routing
 
 repair_design
 repair_timing -setup -setup_margin 5
