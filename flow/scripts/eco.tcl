@@ -8,13 +8,6 @@ set results_dir $::env(RESULTS_DIR)
 read_db $results_dir/5_route.odb
 source $script_dir/stage_setup.tcl
 read_tree_constraints
-
-# The repair needs an estimate for the nets that it changes, or it falls
-# back to wire load models (EST-0027) and misjudges its own changes. The
-# placement estimate comes first, and the extracted SPEF then replaces it
-# on every net that stays as routed. Global-route estimates stop here with
-# RSZ-0074 on the routed database.
-estimate_parasitics -placement
 read_routed $results_dir/5_route.spef
 
 set block [ord::get_db_block]
@@ -25,13 +18,15 @@ report_stage 6_eco_before
 # ----------------------------------------------------------------------------
 
 # Each net's pins with their cells, sizes and places, to find the nets
-# that the repair touches
+# that the repair touches. The Vt flavours of a cell share one layout, so a
+# Vt swap alone keeps the net's wires.
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
+    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
     lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-                    [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+                    $footprint [$inst getLocation] [$inst getOrient]]
   }
   return [lsort $pins]
 }
@@ -54,9 +49,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-
+# The repair sees the routed SPEF, but the nets that it changes have no
+# estimate (EST-0027) until the extraction below, and they are routed again.
+# Run r07's repair claimed +5.0 ps where the extraction then read -21.1 ps,
+# so it aims 15 ps above the limit.
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 10
 
 # Cells that the repair left alone are locked, so that legalisation moves
