@@ -11,6 +11,7 @@ read_tree_constraints
 read_routed $results_dir/5_route.spef
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 report_stage 6_eco_before
 
 # ----------------------------------------------------------------------------
@@ -48,6 +49,37 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# An input that reaches logic straight from its pin gets a buffer beside the
+# pin, so that the outside driver sees one known load (sign-off found 20
+# such inputs in run r07). Buffers, inverters and delay cells count as
+# buffers already.
+set buffered_ports 0
+foreach bterm [$block getBTerms] {
+  set port_name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $port_name in {core_clk cfg_clk}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set needs_buffer 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set needs_buffer 1
+    }
+  }
+  if {!$needs_buffer} continue
+  set pin_box [$bterm getBBox]
+  set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+                     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -net [get_nets [$net getName]] \
+    -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+    -buffer_name port_buffer_$buffered_ports -net_name port_buffer_net_$buffered_ports
+  incr buffered_ports
+}
+puts "eco: $buffered_ports input ports buffered"
 
 # The repair sees the routed SPEF, but the nets that it changes have no
 # estimate (EST-0027) until the extraction below, and they are routed again.
