@@ -87,7 +87,7 @@ puts "eco: $buffered_ports input ports buffered"
 # so it aims 15 ps above the limit.
 repair_design
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 10
+repair_hold 10
 
 # Cells that the repair left alone are locked, so that legalisation moves
 # only new and resized cells and keeps the others' wires

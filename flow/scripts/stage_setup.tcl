@@ -32,8 +32,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # The hold delay cells carry xp in their names, which the platform's list
 # bars. Thousands of scan paths from one flop to the next need hold delay,
-# and buffers alone run out (RSZ-0060), so the delay cells are allowed.
-unset_dont_use [get_lib_cells HB*xp*_ASAP7_75t_*]
+# and buffers alone run out (RSZ-0060), so the delay cells are allowed, but
+# only for hold repair. Run r07's ECO setup repair took one as a clone
+# driver, 162 ps of its worst path.
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells HB*xp*_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use [get_lib_cells HB*xp*_ASAP7_75t_*]
+}
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
