@@ -97,3 +97,11 @@ min    = 1000                        # one opaque, fully covered quad a cycle
 [[goal]]
 figure = "bench_merge_quads_per_kcycle"
 min    = 500                         # one read-convert-merge quad per two cycles
+
+# ------------------------------------------------------------------------------
+# Outline, frozen with the RTL from the 54% starting utilisation
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 24682                       # bounding box 198.720 x 124.200 um
