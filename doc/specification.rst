@@ -206,6 +206,31 @@ bit per 16-bit lane. Chip selects are active low. Address and data are
 captured on the rising edge, and read data are valid in the following cycle.
 A read of the word written on the same edge returns the old data.
 
+The read port of an SRAM is enabled (``csb1`` low) only for the two reads
+given in the following table. It is disabled in every other cycle, which
+includes reset, loads, a buffer that is EMPTY, RESIDENT, FLUSHING or HELD,
+opaque quads, and a merged quad that waits in cycle 1 for its session to
+open.
+
+===========  =====================  ====================  =====================
+Read         Buffer and owner       SRAMs and word        Cycles
+===========  =====================  ====================  =====================
+Destination  the open session's     all three, word       every cycle in which
+             buffer in RENDERING,   8 qy + qx/2 of the    a merged quad of the
+             pipeline               quad in cycle 1       open session is in
+                                                          cycle 1
+Drain        the buffer in          each SRAM on its own  one read of each
+             DRAINING, mover                              word, 0 to 127 in
+                                                          order
+===========  =====================  ====================  =====================
+
+A merged quad repeats its destination read in every cycle that it waits in
+cycle 1, for the hazard of section 7.3 or, with fewer lanes, for its beats
+(section 7.4). The three drain reads advance independently. A read of word
+4j starts a beat slot of the SRAM's drain buffer and waits until the slot's
+previous beat has moved to the drain output register, and the reads of words
+4j+1 to 4j+3 follow in the next cycles.
+
 7. Pixel Pipeline
 =================
 
@@ -360,8 +385,10 @@ chroma), in the order luma row 2k, luma row 2k+1, chroma row k, for k = 0
 to 15. Requests go out as soon as the tile's buffer is assigned, as fast as
 ``fab_arready`` allows. Each SRAM has a two-beat load buffer, refilled word
 by word, and ``fab_rready`` is high when the buffer of the next returning
-beat has room. The three SRAMs are written together, so a tile loads in
-about 133 cycles plus the fabric latency.
+beat has room. Each word is registered on its way to the SRAM, so it is
+written one cycle after it leaves the load buffer, and never later than the
+cycle in which the load completes. The three SRAMs are written together, so
+a tile loads in about 134 cycles plus the fabric latency.
 
 9.2 Fabric Errors
 -----------------
@@ -384,7 +411,7 @@ This order is the neighbour's pin and protocol order.
 
 A tile takes 256 cycles to render at the opaque rate. In that time the mover
 flushes the closed tile (11 cycles), drains it and loads the next one word
-by word (about 133 cycles), and waits for the fabric. The opaque rate
+by word (about 134 cycles), and waits for the fabric. The opaque rate
 therefore holds across tile switches for a fabric latency of up to 100
 cycles from a read request to its first beat, with the fabric returning
 one beat per cycle.
@@ -521,17 +548,17 @@ of one opaque tile, is given in the following table.
 Step                            Cycles
 ==============================  ========
 Flush of the closed tile        11
-Drain and load, word by word    133
+Drain and load, word by word    134
 Fabric latency tolerated        100
-Total                           244
-Spare against 256               12
+Total                           245
+Spare against 256               11
 ==============================  ========
 
 The drain and load take at least 128 cycles, because each SRAM holds 128
-words and has one write port and one read port. The remaining 5 cycles or
-so fill and empty the beat buffers. The fabric delivers the 96 beats of a
-tile in 96 cycles at one beat per cycle, which is within the 128-cycle
-floor.
+words and has one write port and one read port. The remaining 6 cycles or
+so fill and empty the beat buffers and the word register. The fabric
+delivers the 96 beats of a tile in 96 cycles at one beat per cycle, which
+is within the 128-cycle floor.
 
 13.5 Hazard Spacing
 -------------------
@@ -625,6 +652,33 @@ L core                        18,368.5 um2, 53.9% utilised at floorplan
 The flow holds the height at 124.2 um (``DIE_HEIGHT_UM`` in
 ``flow/pnr.mk``), so a later netlist changes the utilisation, not the
 outline.
+
+13.9 Port Budgets
+-----------------
+
+Each port budget counts from the mean arrival of the port's clock at the
+block's registers, which is the reference that the constraints use. The
+partner's share counts from the arrival at its own registers, so the top
+level balances the block's clock pin to the insertion that the block's
+timing model states. The inside time of the drain link is derived in the
+following table.
+
+=================================  ========
+Item                               Time
+=================================  ========
+Clock period                       938 ps
+Compression block's share          -330 ps
+Setup uncertainty                  -28 ps
+Clock-to-output or setup, at most  580 ps
+=================================  ========
+
+For hold the outside delay is 0 and the hold uncertainty 10 ps, so the
+fastest drain output must take at least 10 ps and the hold of
+``drain_ready`` must be at most -10 ps. The Liberty models count from the
+clock pin instead, so their clock-to-output and hold arcs are judged less
+the insertion and their setup arcs plus it. The insertion of core_clk,
+as the mean arrival at the registers, was 220.0 ps at SS and 136.5 ps at
+FF on the routed database of run r13 (commit a2f47f2).
 
 14. Floorplan and Clocking
 ==========================

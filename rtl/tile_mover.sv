@@ -257,28 +257,49 @@ module tile_mover
     end
   end
 
-  // Beat buffers, two per SRAM
+  // Beat buffers, two per SRAM, each clocked in quarters of 64 flops. With
+  // one gate for 256 flops the gated tree was four buffers deep, so the gate
+  // sat early in the clock tree and its enable from fab_rvalid missed setup
+  // after global routing. The slot select comes from registers alone, and
+  // fab_rvalid, late at its port, meets it in one instantiated gate ahead of
+  // the clock gates, since synthesis put fab_rvalid at the start of a
+  // three-gate cone.
   for (genvar s = 0; s < 3; s++) begin : load_store
     for (genvar h = 0; h < 2; h++) begin : half
+      logic beat_slot;
       logic beat_enable;
-      logic beat_clock;
 
-      assign beat_enable = beat_accept && (response_kind == s) && (response_half == h);
+      assign beat_slot = fab_rready && (response_kind == s) && (response_half == h);
 
-      clock_gate gate (
-        .clock       (clock),
-        .enable      (beat_enable),
-        .test_enable (scan_enable),
-        .gated_clock (beat_clock)
+      AND2x2_ASAP7_75t_R beat_gate (
+        .A (fab_rvalid),
+        .B (beat_slot),
+        .Y (beat_enable)
       );
 
-      always_ff @(posedge beat_clock) begin
-        load_beat[s][h] <= fab_rdata;
+      for (genvar q = 0; q < 4; q++) begin : quarter
+        logic quarter_clock;
+
+        clock_gate gate (
+          .clock       (clock),
+          .enable      (beat_enable),
+          .test_enable (scan_enable),
+          .gated_clock (quarter_clock)
+        );
+
+        always_ff @(posedge quarter_clock) begin
+          load_beat[s][h][64*q +: 64] <= fab_rdata[64*q +: 64];
+        end
       end
     end
   end
 
-  // Word writes, each held back until the drain has read that word
+  // Word writes, each held back until the drain has read that word. The
+  // selected word is registered before it goes to the SRAM, because one
+  // count bit selects among 512 beat bits for each port and the SRAM's
+  // write setup left no room for that select after placement. The write
+  // lands one cycle after the count moves, which is no later than the
+  // cycle in which the load completes and the buffer changes owner.
   for (genvar s = 0; s < 3; s++) begin : load_port
     logic                  write_allowed;
     logic                  beat_arrives;
@@ -289,11 +310,14 @@ module tile_mover
                             && (drain_buffer == load_buffer)
                             && (load_written[s] < read_count[s]));
 
-    assign load_write[s]          = load_active && (load_words[s] != 4'd0) && write_allowed;
-    assign mover_write_enable[s]  = load_write[s];
-    assign mover_write_address[s] = load_written[s][SRAM_ADDR_WIDTH-1:0];
-    assign write_beat             = load_written[s][2] ? load_beat[s][1] : load_beat[s][0];
-    assign mover_write_data[s]    = write_beat[64*load_written[s][1:0] +: 64];
+    assign load_write[s] = load_active && (load_words[s] != 4'd0) && write_allowed;
+    assign write_beat    = load_written[s][2] ? load_beat[s][1] : load_beat[s][0];
+
+    always_ff @(posedge clock) begin
+      mover_write_enable[s]  <= load_write[s];
+      mover_write_address[s] <= load_written[s][SRAM_ADDR_WIDTH-1:0];
+      mover_write_data[s]    <= write_beat[64*load_written[s][1:0] +: 64];
+    end
 
     assign beat_arrives    = beat_accept && (response_kind == s);
     assign words_left[s]   = load_words[s] - {3'd0, load_write[s]};
@@ -312,7 +336,9 @@ module tile_mover
     end
   end
 
-  assign mover_write_buffer = load_buffer;
+  always_ff @(posedge clock) begin
+    mover_write_buffer <= load_buffer;
+  end
 
   // The ready flop looks one beat ahead: each case of this cycle's beat is
   // worked out first, so the fabric inputs only drive the final select.
