@@ -35,6 +35,8 @@ MIN_ROUTING_LAYER       ?= M2
 MIN_CLOCK_ROUTING_LAYER ?= M4
 MAX_ROUTING_LAYER       ?= M7
 TOP_SUPPLY_LAYER        ?= M9
+GRT_SETUP_MARGIN_PS     ?= 15
+GRT_HOLD_MARGIN_PS      ?= 10
 
 OPENROAD_THREADS := 8
 OPENROAD         ?= openroad
@@ -56,7 +58,7 @@ CELL_GDS         = $(foreach flavour,$(ASAP7_VT_FLAVOURS),$(PLATFORM_DIR)/gds/as
 export PLATFORM_DIR RESULTS_DIR NETLIST SDC_FILE VIEWS_DIR DRAIN_PIN_ORDER
 export ASAP7_VT_FLAVOURS CORE_UTILISATION MACRO_HALO_UM DIE_HEIGHT_UM PLACE_DENSITY
 export TIMING_DRIVEN ROUTABILITY_DRIVEN MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER
-export MAX_ROUTING_LAYER TOP_SUPPLY_LAYER
+export MAX_ROUTING_LAYER TOP_SUPPLY_LAYER GRT_SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS
 
 # ------------------------------------------------------------------------------
 # Stamps
@@ -82,7 +84,8 @@ PLACE_SETTINGS = $(PLACE_DENSITY) $(TIMING_DRIVEN) $(ROUTABILITY_DRIVEN) $(MIN_R
 STAGE_SCRIPTS = $(addprefix flow/scripts/,libraries.tcl constraints.tcl stage_setup.tcl)
 
 CTS_INPUTS   = $(RESULTS_DIR)/3_place.stamp $(SDC_FILE) $(SRAM_VIEWS) $(STAGE_SCRIPTS) flow/scripts/cts.tcl
-ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.stamp $(SDC_FILE) $(STAGE_SCRIPTS) flow/scripts/route.tcl
+GRT_INPUTS   = $(RESULTS_DIR)/4_cts.stamp $(SDC_FILE) $(STAGE_SCRIPTS) flow/scripts/grt.tcl
+ROUTE_INPUTS = $(RESULTS_DIR)/5_1_grt.stamp $(SDC_FILE) $(STAGE_SCRIPTS) flow/scripts/route.tcl
 ECO_INPUTS   = $(RESULTS_DIR)/5_route.stamp $(SDC_FILE) $(STAGE_SCRIPTS) flow/scripts/eco.tcl
 FINAL_INPUTS = $(RESULTS_DIR)/6_eco.stamp $(SDC_FILE) $(STAGE_SCRIPTS) flow/scripts/finish.tcl
 STAGE_SETTINGS = $(PLATFORM_DIR) $(ASAP7_VT_FLAVOURS) $(MIN_ROUTING_LAYER) \
@@ -105,7 +108,10 @@ $(RESULTS_DIR)/3_place.stamp: $(RESULTS_DIR)/2_floorplan.stamp FORCE
 $(RESULTS_DIR)/4_cts.stamp: $(RESULTS_DIR)/3_place.stamp FORCE
 	$(call write_stamp,$(CTS_INPUTS),$(STAGE_SETTINGS))
 
-$(RESULTS_DIR)/5_route.stamp: $(RESULTS_DIR)/4_cts.stamp FORCE
+$(RESULTS_DIR)/5_1_grt.stamp: $(RESULTS_DIR)/4_cts.stamp FORCE
+	$(call write_stamp,$(GRT_INPUTS),$(STAGE_SETTINGS) $(GRT_SETUP_MARGIN_PS) $(GRT_HOLD_MARGIN_PS))
+
+$(RESULTS_DIR)/5_route.stamp: $(RESULTS_DIR)/5_1_grt.stamp FORCE
 	$(call write_stamp,$(ROUTE_INPUTS),$(STAGE_SETTINGS))
 
 $(RESULTS_DIR)/6_eco.stamp: $(RESULTS_DIR)/5_route.stamp FORCE
@@ -134,7 +140,10 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_place.stamp $(RESULTS_DIR)/2_floorp
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_cts.stamp $(RESULTS_DIR)/3_place.odb
 	$(OPENROAD_RUN) -log $(RESULTS_DIR)/logs/4_cts.log flow/scripts/cts.tcl
 
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.stamp $(RESULTS_DIR)/4_cts.odb
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/5_1_grt.stamp $(RESULTS_DIR)/4_cts.odb
+	$(OPENROAD_RUN) -log $(RESULTS_DIR)/logs/5_1_grt.log flow/scripts/grt.tcl
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.stamp $(RESULTS_DIR)/5_1_grt.odb
 	$(OPENROAD_RUN) -log $(RESULTS_DIR)/logs/5_route.log flow/scripts/route.tcl
 
 $(RESULTS_DIR)/6_eco.odb: $(RESULTS_DIR)/6_eco.stamp $(RESULTS_DIR)/5_route.odb
@@ -172,10 +181,11 @@ $(RESULTS_DIR)/termite_rop.power.toml: $(RESULTS_DIR)/2_floorplan.odb scripts/po
 power-sources: $(RESULTS_DIR)/termite_rop.power.toml
 	cp $< signoff/termite_rop.power.toml
 
-.PHONY: floorplan place cts route eco final gds check-floorplan drain-pin-order power-sources FORCE
+.PHONY: floorplan place cts grt route eco final gds check-floorplan drain-pin-order power-sources FORCE
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
 cts: $(RESULTS_DIR)/4_cts.odb
+grt: $(RESULTS_DIR)/5_1_grt.odb
 route: $(RESULTS_DIR)/5_route.odb
 eco: $(RESULTS_DIR)/6_eco.odb
 final: $(RESULTS_DIR)/final.odb

@@ -299,6 +299,12 @@ puts "cts: $balance_count balance buffers"
 # of the top, each a few ps worse than the estimate here.
 report_stage 4_cts_before_repair
 
+# fab_rvalid's paths to the load buffers' clock gates read 40 ps worse at
+# global route than on these estimates, and the repair can't change a
+# clock gate, so every gate within that margin takes LVT here (run r14)
+puts "cts: [swap_gate_vt 40] clock gates to LVT"
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_hold 15
 

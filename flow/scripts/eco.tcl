@@ -19,8 +19,10 @@ report_stage 6_eco_before
 # repair claims slack that the extraction takes back: run r07's claimed
 # +5.0 ps where the extraction read -21.1 ps. The ECO therefore works in
 # rounds, each routed and extracted before the next one judges the slack.
+# The setup margin also covers the loss when every net is routed again
+# (9.8 ps of claimed slack on run r13).
 set eco_rounds       4
-set eco_setup_margin 10
+set eco_setup_margin 20
 set eco_hold_margin  10
 
 # ----------------------------------------------------------------------------
@@ -125,25 +127,6 @@ proc neighbour_nets {changed} {
     }
   }
   return [dict values $nets]
-}
-
-# Clock gates whose enable misses setup take the LVT flavour of the same
-# cell, which keeps the layout and every wire. The enables are timed to the
-# gate's early clock, and ICGx1's setup at SS is about 70 ps in RVT against
-# 52 ps in LVT (fab_rvalid to the load buffer gates, -7.7 ps on run r11).
-# The repair leaves clock gates alone, since they are kept from its cells.
-proc swap_gate_vt {margin_ps} {
-  set swapped 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(ICG\w+)_ASAP7_75t_R$} $master -> base]} continue
-    set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
-    # slack_max is in the SDC's time unit, ps
-    if {$slack eq "" || $slack >= $margin_ps} continue
-    replace_cell [get_cells [$inst getName]] ${base}_ASAP7_75t_L
-    incr swapped
-  }
-  return $swapped
 }
 
 # Clock nets: from the clock ports through buffers, inverters and clock gates

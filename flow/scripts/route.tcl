@@ -1,35 +1,13 @@
 # ============================================================================
-# route.tcl    Global and detailed routing, antennas and fill
+# route.tcl    Detailed routing, antennas and fill
 # ============================================================================
 
 set script_dir  [file dirname [info script]]
 set results_dir $::env(RESULTS_DIR)
 
-read_db $results_dir/4_cts.odb
+read_db $results_dir/5_1_grt.odb
 source $script_dir/stage_setup.tcl
 read_tree_constraints
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-
-# Stops with an error when overflow remains after the congestion iterations
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-global_route \
-  -congestion_iterations 50 \
-  -congestion_report_file $reports_dir/5_congestion.rpt \
-  -verbose
-
-estimate_parasitics -global_routing
-report_stage 5_global_route
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# The kit has no antenna rules, so this finds nothing today
-repair_antennas -iterations 3
-check_antennas -report_file $reports_dir/5_global_route_antennas.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -41,6 +41,25 @@ proc repair_hold {margin} {
   set_dont_use [get_lib_cells HB*xp*_ASAP7_75t_*]
 }
 
+# Clock gates whose enable misses setup take the LVT flavour of the same
+# cell, which keeps the layout and every wire. The enables are timed to the
+# gate's early clock, and ICGx1's setup at SS is about 70 ps in RVT against
+# 52 ps in LVT (fab_rvalid to the load buffer gates, -7.7 ps on run r11).
+# The repair leaves clock gates alone, since they are kept from its cells.
+proc swap_gate_vt {margin_ps} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICG\w+)_ASAP7_75t_R$} $master -> base]} continue
+    set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+    # slack_max is in the SDC's time unit, ps
+    if {$slack eq "" || $slack >= $margin_ps} continue
+    replace_cell [get_cells [$inst getName]] ${base}_ASAP7_75t_L
+    incr swapped
+  }
+  return $swapped
+}
+
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
