@@ -15,6 +15,7 @@ rtl_dir=${1:-rtl}
 out=${2:-build/checks/latency}
 platform_dir=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 gate_model=$platform_dir/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+logic_model=$platform_dir/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 fail() {
   echo "check_latency: FAIL $*"
@@ -24,7 +25,7 @@ fail() {
 for tool in iverilog vvp python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
-for file in design.json views/sram_1r1w_128x64.v "$gate_model"; do
+for file in design.json views/sram_1r1w_128x64.v "$gate_model" "$logic_model"; do
   [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$out"
@@ -39,7 +40,7 @@ for file in $sources; do
 done
 
 timeout 300 iverilog -g2012 -o "$out/latency.vvp" -s latency_tb \
-  $sources views/sram_1r1w_128x64.v "$gate_model" scripts/latency_tb.sv > "$out/compile.log" 2>&1 \
+  $sources views/sram_1r1w_128x64.v "$gate_model" "$logic_model" scripts/latency_tb.sv > "$out/compile.log" 2>&1 \
   || fail "Icarus could not compile, see $out/compile.log"
 
 timeout 300 vvp -n "$out/latency.vvp" > "$out/simulation.log" 2>&1 \

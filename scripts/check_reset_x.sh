@@ -19,6 +19,7 @@ rtl_dir=${1:-rtl}
 out=${2:-build/checks/reset_x}
 platform_dir=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 gate_model=$platform_dir/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+logic_model=$platform_dir/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 fail() {
   echo "check_reset_x: FAIL $*"
@@ -28,7 +29,7 @@ fail() {
 for tool in iverilog vvp python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
-for file in design.json views/sram_1r1w_128x64.v "$gate_model"; do
+for file in design.json views/sram_1r1w_128x64.v "$gate_model" "$logic_model"; do
   [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$out"
@@ -45,7 +46,7 @@ done
 # Icarus prints a "sorry" for each constant select in an always_* block and
 # for the timing paths of the kit model. Neither affects a zero-delay run.
 timeout 300 iverilog -g2012 -o "$out/reset_x.vvp" -s reset_x_tb \
-  $sources views/sram_1r1w_128x64.v "$gate_model" scripts/reset_x_tb.sv > "$out/compile.log" 2>&1 \
+  $sources views/sram_1r1w_128x64.v "$gate_model" "$logic_model" scripts/reset_x_tb.sv > "$out/compile.log" 2>&1 \
   || fail "Icarus could not compile, see $out/compile.log"
 
 timeout 300 vvp -n "$out/reset_x.vvp" > "$out/simulation.log" 2>&1 \

@@ -40,6 +40,7 @@ function_branch() {
   step signoff_function signoff run signoff/termite_rop.toml --only lock,design,bench,coverage,mutants \
        --out build/signoff/ci_function -j 4
   step lanes_2_and_3 tests/run_lanes.sh
+  step sram_reads tests/run_sram_reads.sh
   step reset_x make -f scripts/checks.mk check-reset-x
   step latency make -f scripts/checks.mk check-latency
 }

@@ -407,6 +407,7 @@ module termite_rop_tb;
   logic [9:0]  held_pitch  [2];
   bit          held_valid  [2];
   int          previous_buffer = 1;
+  int          command_buffer  [MAX_COMMANDS];
 
   logic [39:0] load_luma    [MAX_COMMANDS * 4];
   logic [39:0] load_chroma  [MAX_COMMANDS * 4];
@@ -455,16 +456,18 @@ module termite_rop_tb;
     end
 
     if (buffer >= 0) begin
-      previous_buffer = buffer;
+      previous_buffer       = buffer;
+      command_buffer[index] = buffer;
       return;
     end
 
     buffer = 1 - previous_buffer;
-    previous_buffer     = buffer;
-    held_valid[buffer]  = 1'b1;
-    held_luma[buffer]   = luma_first;
-    held_chroma[buffer] = chroma_first;
-    held_pitch[buffer]  = pitch[15:6];
+    previous_buffer       = buffer;
+    command_buffer[index] = buffer;
+    held_valid[buffer]    = 1'b1;
+    held_luma[buffer]     = luma_first;
+    held_chroma[buffer]   = chroma_first;
+    held_pitch[buffer]    = pitch[15:6];
 
     load_luma[load_tail]    = luma_first;
     load_chroma[load_tail]  = chroma_first;
@@ -500,6 +503,9 @@ module termite_rop_tb;
       held_valid[1]   = 1'b0;
       previous_buffer = 1;
       ar_waiting     <= 1'b0;
+      foreach (command_buffer[index]) begin
+        command_buffer[index] = -1;
+      end
     end else if (core_live) begin
 
       // Address held until taken

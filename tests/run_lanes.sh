@@ -15,7 +15,8 @@ cd "$(dirname "$0")/.."
 out=build/lanes
 mkdir -p "$out"
 
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+       $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 runs=("+test=random +seed=1" "+test=random +seed=2" "+test=extremes" "+test=revisit" "+test=errors")
 failed=0
@@ -28,7 +29,7 @@ for lanes in 2 3; do
 
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     --timescale 1ns/1ps --top-module termite_rop_tb --Mdir "$out/obj$lanes" -o bench \
-    -Itb $rtl views/sram_1r1w_128x64.v "$cells" tb/fabric_model.sv "$bench" \
+    -Itb $rtl views/sram_1r1w_128x64.v $cells tb/fabric_model.sv "$bench" \
     > "$out/build$lanes.log" 2>&1 || { echo "lanes $lanes: build failed, see $out/build$lanes.log"; exit 1; }
 
   for run in "${runs[@]}"; do
