@@ -7,8 +7,13 @@
 #
 # Writes the block's Liberty model at each corner in a session of its own,
 # from the functional SDC without its set_driving_cell line, and checks the
-# drain_* arcs against the link's budget (scripts/drain_model_result.py).
-# Without SPEF files the parasitics are estimated from placement.
+# drain_* arcs against the link's budget (scripts/drain_model_result.py),
+# counted from the mean core_clk arrival at the registers that the same
+# session measures. Without SPEF files the parasitics are estimated from
+# placement. Each model must then read back into OpenSTA with no message.
+#
+# DRAIN_INSERTION_PS replaces the measured insertion. Only the bad-input
+# target of scripts/checks.mk sets it.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -27,7 +32,7 @@ fail() {
   exit 1
 }
 
-for tool in openroad python3 timeout; do
+for tool in openroad sta python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 for file in "$database" "$limits" constraints/termite_rop.sdc $spef_ss $spef_ff; do
@@ -37,8 +42,11 @@ mkdir -p "$out"
 
 # write_timing_model counts the driving cell of the clock port into every
 # arc, so the views are written from a copy without it.
-grep -v '^set_driving_cell ' constraints/termite_rop.sdc > "$out/views.sdc"
-removed=$(( $(wc -l < constraints/termite_rop.sdc) - $(wc -l < "$out/views.sdc") ))
+{
+  echo "# Written by scripts/check_drain_models.sh: constraints/termite_rop.sdc without set_driving_cell"
+  grep -v '^set_driving_cell ' constraints/termite_rop.sdc
+} > "$out/views.sdc"
+removed=$(( $(wc -l < constraints/termite_rop.sdc) + 1 - $(wc -l < "$out/views.sdc") ))
 [ "$removed" -eq 1 ] || fail "expected one set_driving_cell line in the SDC, found $removed"
 
 status=0
@@ -52,6 +60,31 @@ for corner in ss ff; do
      || [ ! -s "$out/termite_rop_$corner.lib" ]; then
     fail "no $corner model written, see $out/$corner.log"
   fi
-  python3 scripts/drain_model_result.py "$limits" "$out/termite_rop_$corner.lib" "$corner" || status=1
+
+  # Insertion and constant ports, as the session measured them
+  measured=$(sed -n "s/^drain_models: $corner core_clk insertion \([0-9.]*\) ps, .*/\1/p" "$out/$corner.log")
+  [[ "$measured" =~ ^[0-9]+\.[0-9]+$ ]] || fail "no core_clk insertion measured at $corner, see $out/$corner.log"
+  grep "^drain_models: $corner core_clk insertion" "$out/$corner.log"
+  constant_line=$(grep "^drain_models: $corner constant ports:" "$out/$corner.log") \
+    || fail "no constant ports listed at $corner, see $out/$corner.log"
+  read -r -a constants <<< "${constant_line#*:*:}"
+  insertion=$measured
+  if [ -n "${DRAIN_INSERTION_PS:-}" ]; then
+    insertion=$DRAIN_INSERTION_PS
+    echo "check_drain_models: $corner insertion forced to $insertion ps by DRAIN_INSERTION_PS"
+  fi
+  python3 scripts/drain_model_result.py "$limits" "$out/termite_rop_$corner.lib" "$corner" \
+    "$insertion" "${constants[@]}" || status=1
+
+  # Read-back into OpenSTA, where any message fails
+  readback=$(printf 'read_liberty %s\nputs "read back [get_full_name [get_lib_cells termite_rop_%s/termite_rop]]"\n' \
+    "$out/termite_rop_$corner.lib" "$corner" | timeout 300 sta -no_init -no_splash 2>&1)
+  echo "$readback" > "$out/readback_$corner.log"
+  if [ "$readback" = "read back termite_rop_$corner/termite_rop" ]; then
+    echo "check_drain_models: PASS $corner model reads back into OpenSTA with no message"
+  else
+    echo "check_drain_models: FAIL $corner model read-back, see $out/readback_$corner.log"
+    status=1
+  fi
 done
 exit $status

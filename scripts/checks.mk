@@ -11,6 +11,7 @@ CHECK_CHAINS  ?= $(dir $(CHECK_DB))scan_chains.txt
 CHECK_SPEF_SS ?=
 CHECK_SPEF_FF ?=
 CHECK_OUT     ?= build/checks
+CHECK_HANDOFF ?= build/handoff
 
 OWN_CHECKS := check-scan check-reset-x check-latency check-netlist check-drain-models
 
@@ -45,7 +46,8 @@ own-checks:
 # ------------------------------------------------------------------------------
 
 # Each check must fail on its bad input, so this target passes only when
-# every one of them does.
+# every one of them does. The hand-off faults start from the views that
+# make handoff wrote.
 FAULTS := $(CHECK_OUT)/faults
 
 own-checks-faults:
@@ -58,6 +60,10 @@ own-checks-faults:
 	openroad -exit -no_init -threads 2 -python tests/faults/drain_model_fault.py \
 	  $(CHECK_DB) $(FAULTS)/drain_model_fault.odb
 	! scripts/check_drain_models.sh $(FAULTS)/drain_model_fault.odb $(FAULTS)/drain_models
+	! DRAIN_INSERTION_PS=0 scripts/check_drain_models.sh $(CHECK_DB) $(FAULTS)/drain_insertion \
+	  $(CHECK_SPEF_SS) $(CHECK_SPEF_FF)
 	openroad -exit -no_init -threads 2 -python tests/faults/scan_chain_fault.py \
 	  $(CHECK_DB) $(CHECK_CHAINS) $(FAULTS)/scan_chain_fault.odb
 	! scripts/check_scan_shift.sh $(FAULTS)/scan_chain_fault.odb $(CHECK_CHAINS) $(FAULTS)/scan
+	tests/faults/handoff_sdc_fault.sh $(CHECK_HANDOFF) $(FAULTS)/handoff_sdc
+	python3 tests/faults/lef_fault.py $(CHECK_HANDOFF)/termite_rop.lef $(FAULTS)/lef

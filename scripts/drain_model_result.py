@@ -3,7 +3,7 @@
 # drain_model_result.py    Drain link arcs of a block model against budget
 # ==============================================================================
 
-# Usage: drain_model_result.py LIMITS MODEL_LIB CORNER
+# Usage: drain_model_result.py LIMITS MODEL_LIB CORNER INSERTION_PS [CONSTANT_PORT...]
 #
 # The drain link's partner has the specification's 330 ps of each core_clk
 # period, and the clock uncertainty applies on top, so the block keeps
@@ -15,9 +15,15 @@
 #
 # with T = 938 ps, 28 ps the setup and 10 ps the hold uncertainty, all read
 # from the limits file. Output arcs are looked up at the limits' port load.
+#
+# The model's arcs count from the clock pin, while the budget counts from
+# the mean core_clk arrival at the registers. The arcs are therefore moved
+# by that insertion before they are judged: clock-to-output and hold less
+# the insertion, setup plus the insertion. Every other port must have an
+# arc too, unless it is held at a constant.
 
+import math
 import os
-import re
 import sys
 import tomllib
 
@@ -33,9 +39,16 @@ def fail(message):
     sys.exit(1)
 
 
-if len(sys.argv) != 4:
-    fail("usage: drain_model_result.py LIMITS MODEL_LIB CORNER")
-limits_path, model_path, corner = sys.argv[1:]
+if len(sys.argv) < 5:
+    fail("usage: drain_model_result.py LIMITS MODEL_LIB CORNER INSERTION_PS [CONSTANT_PORT...]")
+limits_path, model_path, corner, insertion_text = sys.argv[1:5]
+constant_ports = set(sys.argv[5:])
+try:
+    insertion = float(insertion_text)
+except ValueError:
+    insertion = float("nan")
+if not math.isfinite(insertion):
+    fail(f"{corner}: clock insertion '{insertion_text}' is not a number")
 
 # ------------------------------------------------------------------------------
 # Budget from the limits
@@ -117,10 +130,16 @@ def lookup(table_args, table_attributes, load):
 pins = {name: (attributes, subgroups) for name, attributes, subgroups in pins_of(cells[0][3])}
 
 # ------------------------------------------------------------------------------
+# Arcs of every port
+# ------------------------------------------------------------------------------
+
+problems = [f"{name} has no timing arc" for name, (_, subgroups) in pins.items()
+            if name not in constant_ports and not any(group[0] == "timing" for group in subgroups)]
+
+# ------------------------------------------------------------------------------
 # Outputs
 # ------------------------------------------------------------------------------
 
-problems = []
 slowest = (float("-inf"), "")
 fastest = (float("inf"), "")
 for base, width in DRAIN_OUTPUTS.items():
@@ -144,10 +163,11 @@ for base, width in DRAIN_OUTPUTS.items():
             slowest = (max(delays), name)
         if min(delays) < fastest[0]:
             fastest = (min(delays), name)
-        if max(delays) > output_limit:
-            problems.append(f"{name} clock-to-output {max(delays):.1f} ps > {output_limit:.0f} ps")
-        if min(delays) < hold_uncertainty:
-            problems.append(f"{name} fastest clock-to-output {min(delays):.1f} ps < {hold_uncertainty:.0f} ps")
+        if max(delays) - insertion > output_limit:
+            problems.append(f"{name} clock-to-output {max(delays) - insertion:.1f} ps > {output_limit:.0f} ps")
+        if min(delays) - insertion < hold_uncertainty:
+            problems.append(f"{name} fastest clock-to-output {min(delays) - insertion:.1f} ps "
+                            f"< {hold_uncertainty:.0f} ps")
 
 # ------------------------------------------------------------------------------
 # drain_ready
@@ -166,18 +186,31 @@ else:
     if set(constraints) != {"setup_rising", "hold_rising"}:
         problems.append(f"drain_ready has arcs {sorted(constraints)}, expected setup and hold")
     else:
-        if constraints["setup_rising"] > setup_limit:
-            problems.append(f"drain_ready setup {constraints['setup_rising']:.1f} ps > {setup_limit:.0f} ps")
-        if constraints["hold_rising"] > -hold_uncertainty:
-            problems.append(f"drain_ready hold {constraints['hold_rising']:.1f} ps > {-hold_uncertainty:.0f} ps")
+        setup = constraints["setup_rising"] + insertion
+        hold = constraints["hold_rising"] - insertion
+        if setup > setup_limit:
+            problems.append(f"drain_ready setup {setup:.1f} ps > {setup_limit:.0f} ps")
+        if hold > -hold_uncertainty:
+            problems.append(f"drain_ready hold {hold:.1f} ps > {-hold_uncertainty:.0f} ps")
 
-figures = (f"{corner}: drain outputs clock-to-output {fastest[0]:.1f} to {slowest[0]:.1f} ps "
-           f"at {load_ff:g} fF (slowest {slowest[1]}, limit {output_limit:.0f}, floor {hold_uncertainty:.0f}), "
-           f"drain_ready setup {constraints.get('setup_rising', float('nan')):.1f} ps "
-           f"(limit {setup_limit:.0f}), hold {constraints.get('hold_rising', float('nan')):.1f} ps "
-           f"(limit {-hold_uncertainty:.0f})")
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+# Each figure from the register arrival, and in parentheses from the clock pin
+nan = float("nan")
+setup_pin = constraints.get("setup_rising", nan)
+hold_pin = constraints.get("hold_rising", nan)
+figures = (f"{corner}: insertion {insertion:.1f} ps, drain outputs clock-to-output "
+           f"{fastest[0] - insertion:.1f} to {slowest[0] - insertion:.1f} ps "
+           f"({fastest[0]:.1f} to {slowest[0]:.1f} at the pin) at {load_ff:g} fF "
+           f"(slowest {slowest[1]}, limit {output_limit:.0f}, floor {hold_uncertainty:.0f}), "
+           f"drain_ready setup {setup_pin + insertion:.1f} ps ({setup_pin:.1f} at the pin, "
+           f"limit {setup_limit:.0f}), hold {hold_pin - insertion:.1f} ps ({hold_pin:.1f} at the pin, "
+           f"limit {-hold_uncertainty:.0f})")
 if problems:
     for problem in problems[:20]:
         print(f"  {corner}: {problem}")
-    fail(f"{len(problems)} drain arcs outside the 330 ps budget; {figures}")
+    count = f"{len(problems)} arc{'' if len(problems) == 1 else 's'}"
+    fail(f"{count} outside the drain budget or missing; {figures}")
 print(f"check_drain_models: PASS {figures}")
