@@ -15,12 +15,11 @@ delivered as one flat hard block, ``termite_rop``, on ASAP7, with six
 Termite-ROP Render-Target Writer Datasheet (the Datasheet below), and its
 ports and registers in the Termite-ROP Interface Specification.
 
-The outline is an L. Its bounding box is 1.6 times as wide as it is tall,
-and the frame-buffer compression block sits in the notch at the northeast
-corner, which takes 40% of the width and half the height. Nothing of
-Termite-ROP enters the notch: no cell, wire or supply strap. The
-outline is frozen with the RTL: a bounding box of 198.720 x 124.200 um with
-the notch from (119.232, 62.100), which the abstract LEF gives.
+The outline is an L in a bounding box of 198.720 x 124.200 um. The
+frame-buffer compression block sits in the notch at the northeast corner,
+from (119.232, 62.100) um, which takes 40% of the width and half the
+height. Nothing of Termite-ROP enters the notch, neither cell, wire nor
+supply strap. The outline is frozen with the RTL.
 
 The interfaces and the edges that carry their pins are given in the
 following table.
@@ -52,10 +51,28 @@ each rising edge aligned to a rising edge of core_clk. Either phase of the
 divider is allowed. Each clock enters on its own port, and the block's
 constraints create both clocks at those ports with their edges at time 0.
 The paths between the two domains are timed as synchronous paths inside
-the block. The abstract timing models contain no such path, so the top
-level must deliver the two clocks with their aligned edges arriving at the
-ports together. Any offset between the two arrivals is not covered by the
-block's sign-off.
+the block, and the timing models contain none of them. The top level must
+therefore deliver both clocks to the block's pins with their edges
+aligned. Any offset between the two pins is not covered by the block's
+sign-off.
+
+The timing models count every arc from the clock pin, while the port
+budgets of section 6 count from the mean arrival of the clock at the
+block's registers. The top level must balance the block's core_clk pin to
+the insertion that its timing model states, so that the block's registers
+and those of its partners see each edge together. Each model states that
+insertion in its library comment as the core_clk mean register arrival.
+The clock tree path arcs of the models give the earliest and latest
+register arrival instead, so a clock tree tool that reads them must be
+given the stated mean. The models are written without the driving cell
+that the constraints put on the clock ports, because the top level's own
+clock driver takes its place. The insertion at SS and FF is given in
+section 11.1.
+
+Because the cfg_clk pin arrives with the core_clk pin, an AXI4-Lite master
+balanced with the core_clk partners sees the difference between the two
+clocks' mean register arrivals as an offset of its budget's reference.
+Section 11.1 gives that difference and the slack that covers it.
 
 In scan shift both clocks run at 100 MHz (section 7), and the 2:1 relation
 does not apply.
@@ -65,8 +82,10 @@ does not apply.
 
 Both resets are active low and asynchronous at the ports. Each is
 synchronised inside the block by three flops in its own domain, so the
-reset wires need no timing at the top level. The resets are given in the
-following table.
+reset wires need no timing at the top level beyond the setup arc that the
+timing models give each reset port. That arc comes from the block's bound
+of one clock period on the wire to the first synchroniser stage. The
+resets are given in the following table.
 
 ===========  ========  =========================  ============================
 Reset        Domain    Shortest pulse             Reset together with it
@@ -129,22 +148,36 @@ outside the reuse window.
 =======================
 
 The drain link sends each tile in the beat order of the Datasheet, section
-9.3, which is the compression block's pin and protocol order. The beat
-formats are given in the Interface Specification, section 4. The drain pins
-are placed on the inner edges of the notch, in the order of the drain pin
-order file of the flow, which the physical engineer writes. The compression
-block must place its matching pins in the same order, so that the drain
-wires do not cross.
+9.3, and its beat formats are given in the Interface Specification, section
+4. The drain pins follow the compression block's pin order, which the
+flow reads from ``flow/drain_pin_order.txt``. The order is given in the
+following table.
+
+=============  ======  ==============  =========================================
+Notch edge     Layer   Direction       Pins, in order
+=============  ======  ==============  =========================================
+south          M5      east to west    ``drain_data[0]`` to ``drain_data[255]``
+west           M4      south to north  ``drain_valid``, ``drain_ready``,
+                                       ``drain_last``, ``drain_tile_x``,
+                                       ``drain_tile_y``, ``drain_luma_addr``,
+                                       ``drain_chroma_addr``, ``drain_pitch``,
+                                       each bus from bit 0
+=============  ======  ==============  =========================================
+
+The order runs as one line from the east end of the notch's south edge,
+round the notch's inner corner and up its west edge. The compression block
+must place its matching pins in the same order, so that the drain wires do
+not cross.
 
 6. Port Budgets
 ===============
 
 Each interface has a share of its clock period outside the block. The
-budgets count from the mean arrival of the clock at the block's registers,
-so the block's own clock insertion delay is inside the block's share. Hold
-is checked with an outside delay of 0. The budgets are given in the
-following table, where the inside share is the period less the outside
-budget.
+budgets count from the mean arrival of the interface's clock (core_clk or
+cfg_clk) at the block's registers, and the partner's share counts from the
+arrival at its own registers. Hold is checked with an outside delay of 0.
+The budgets are given in the following table, where the inside share is
+the period less the outside budget.
 
 ==================  ========  ========  ========  ========
 Interface           Clock     Period    Outside   Inside
@@ -155,76 +188,272 @@ Fabric read master  core_clk  938 ps    515 ps    423 ps
 AXI4-Lite slave     cfg_clk   1,876 ps  940 ps    936 ps
 ==================  ========  ========  ========  ========
 
-Every output comes from a flop, and no input reaches an output without
-passing a flop. The constraints model each input as driven by a
-``BUFx4_ASAP7_75t_R`` cell and each output as loaded with 5 fF. The
-Liberty models of the block give the port timing at both corners for the
-top-level timer.
+The scan ports have 30% of their clock's period outside the block in both
+modes. Every output comes from a flop, and no input reaches an output
+without passing a flop. The constraints model each input as driven by a
+``BUFx4_ASAP7_75t_R`` cell and each output as loaded with 5 fF.
+
+The timing models give the port timing at SS and FF for the functional
+mode. Their arcs count from the clock pin, so a clock-to-output or hold
+arc holds the insertion of section 2 and a setup arc has it taken off. The
+drain link's models are judged against its budget from the mean register
+arrival, as the Datasheet derives in section 13.9. Ports held at a
+constant (``fab_arlen``, ``fab_arsize``, ``fab_arburst``, the low six bits
+of ``fab_araddr``, bit 0 of ``axil_bresp`` and ``axil_rresp``) have no
+arcs.
 
 7. Scan
 =======
 
 The block has 8 scan chains, with ``scan_in[7:0]`` and ``scan_out[7:0]``.
-Every flop is on a chain, and each chain holds flops of one clock domain
-only. The chains are stitched by placement, so their lengths are fixed at
-stitching and given in the netlist. No chain ends on the first stage of a
-reset synchroniser.
+Chains 0 to 6 hold the core_clk flops and chain 7 the cfg_clk flops. Every
+flop is on a chain, and no chain ends on the first stage of a reset
+synchroniser. The chains are stitched by placement, so their lengths are
+fixed at stitching and can be traced in the netlist (section 11.5). Every
+scan flop inverts from its scan input to its output, so a chain of odd
+length returns ``scan_in`` inverted at ``scan_out``.
 
 Shift runs both clocks at 100 MHz with ``scan_en`` high. ``scan_en`` is
 also the test enable of every clock gate, so the gated clocks run during
 shift. In functional mode ``scan_en`` must be held low. In shift, every
 port has 30% of the 10 ns period outside the block.
 
-8. Power
-========
+8. Supplies and IR Drop
+=======================
 
-The block's grid has M1 and M2 rails, M5 and M6 stripes, sparse M7 straps,
-and M8 and M9 straps that take power from the chip grid at feed points on
-M9. Signal and clock routing stays on M1 to M7, and M8 and M9 over the
-block carry power only. The static IR drop inside the block is at most 3%
-on each rail, measured from its M9 feed points. The drop of the chip grid
-adds to it, so the chip's own share of the total limit is reduced by the
-block's. Each SRAM is assumed to draw 3.5 mW.
+The block's grid has M1 and M2 rails, M5 and M6 stripes, M7 straps, and M8
+and M9 straps that take power from the chip at feed points on M9. Signal
+and clock routing stays on M1 to M7. Nothing of the top level may be routed
+over the block below M9, and the chip grid meets the block's supplies on
+its M9 straps, which the abstract LEF gives as the VDD and VSS pins.
 
-The block's M9 straps run north to south in VSS and VDD pairs every
-7.2 um, the first pair at x = 5.36 um, and its M8 straps run east to west
-at the same pitch. The block is signed off with the
-chip's power bumps on a lattice of 43.2 um in x and 31.05 um in y, the
-first at (7.76, 15.525) um, centred on every sixth strap pair, with VSS
-and VDD alternating from bump to bump in both directions. Each bump is a
-16 um pad that joins the M9 straps of its own net under it, two in most
-places, each taken as three feed points 6 um apart along the strap. That
-gives eight bumps on each rail, since the bumps over the notch land on the
-neighbour. The chip must
-land its bumps on the same lattice, aligned to the block's origin, or
-repeat the drop analysis with its own. ``scripts/power_sources.py`` writes
-the feed points from the floorplan into the sign-off configuration.
+The M9 straps run north to south in VSS and VDD pairs every 7.2 um, with
+the first VSS strap centred at x = 6.16 um and the first VDD strap at
+9.36 um. The M8 straps run east to west at the same pitch. The bump
+lattice that the block is signed off with is given in the following table.
+
+======================  ====================================================
+Item                    Value
+======================  ====================================================
+Pitch                   43.2 um in x, 31.05 um in y
+First bump              (7.76, 15.525) um, VSS
+Nets                    VSS and VDD alternating from bump to bump in x and y
+Pad                     16 um, joined to the M9 straps of its own net whose
+                        centre lines it covers
+Feed points             three on each such strap, 6 um apart along it
+Bumps on the block      8 on each rail, the bumps over the notch landing on
+                        the neighbour
+======================  ====================================================
+
+The chip must land its bumps on this lattice, aligned to the block's
+origin, or repeat the drop analysis with its own. The feed points are
+written from the floorplan into the sign-off configuration by
+``scripts/power_sources.py``.
+
+The block's static drop is judged from its feed points down to its cells,
+at the workload's power with 3.5 mW assumed for each SRAM, against 3% of
+the supply on each rail. That 3% is the block's share of the chip's limit
+on each rail. The chip must add its own drop, from its supply through the
+package, the bumps and the chip grid to the block's feed points, and keep
+the sum within its limit. The chip's own share on each rail is therefore
+its limit less 3%. The block's measured drop is given in section 11.6.
 
 9. Hand-off Views
 =================
 
-The Makefile builds the hand-off from a clean checkout with the installed
-tools. Integration receives the views of the following table, all from one
-routed database.
+``make handoff`` writes the views with the installed tools from one routed
+database, the one in the flow's results folder that sign-off judges. The
+views are given in the following table.
 
-===============  ============================================================
-View             Contents
-===============  ============================================================
-GDS              routed layout of ``termite_rop``
-LEF              abstract with the L outline, pins on their edges,
-                 obstructions and supply pins
-Liberty, SS      port timing model at 0.63 V and 100 C, for setup
-Liberty, FF      port timing model at the fast corner, for hold
-Netlist          routed gate-level Verilog with the scan chains stitched
-SPEF             parasitics extracted from the routed block
-SDC              the block's constraints for the functional and shift modes
-===============  ============================================================
+=============  ============================================================
+View           Contents
+=============  ============================================================
+GDS            routed layout of ``termite_rop``
+Abstract LEF   L outline, pins on their edges, obstructions, VDD and VSS
+               pins on M9
+Netlist        routed gate-level Verilog with the scan chains stitched and
+               six ``sram_1r1w_128x64`` instances
+SPEF           parasitics extracted from the routed block
+SDC            stand-alone constraints, one file for each of func and shift
+               at SS and FF
+Liberty        timing models of the functional mode at SS and FF
+SRAM views     LEF, Liberty at SS, TT and FF and a behavioural model, all
+               abstract
+=============  ============================================================
+
+The GDS, the netlist and the SPEF are the routed database's own outputs.
+The netlist and the SPEF are linked and timed together by the SDC check
+below. Sign-off's DRC and LVS judge the same GDS.
+
+The abstract LEF is written by ``flow/scripts/abstract.tcl``. Its SIZE is
+the bounding box, and the L is given by OVERLAP shapes and by obstructions
+over the L on M1 to M8, with the notch clear on every layer. The top level
+must therefore place the two blocks with overlapping bounding boxes. The
+OVERLAP shapes come last, because a reader whose technology has no OVERLAP
+layer (the ASAP7 technology LEF has none) drops them with ODB-0176, and
+would drop any obstruction after them. ``scripts/check_lef.py`` then checks
+the outline and its notch, the obstructions, that no shape enters the
+notch, that every signal pin lies on its edge on M1 to M7, that the drain
+pins follow the order of section 5, and that VDD and VSS are whole M9
+straps across their leg of the L.
+
+Each SDC is written by ``scripts/write_handoff_sdc.tcl``. It evaluates the
+project's constraints for one mode and corner and writes every constraint
+with its values, in the order and with the comments of the project's file.
+A port delay that counts from the mean register arrival gets the arrival
+of the register nearest that mean added in as a number, early for a
+minimum delay and late for a maximum, as timed on the routed database at
+that corner. Each corner therefore has its own file, and no file sources
+another. The files keep the driving cell on the clock ports, so they
+reproduce the block's sign-off timing of its netlist and SPEF, and are not
+constraints for the top level. ``scripts/check_handoff_sdc.sh`` times
+the netlist and SPEF with each hand-off SDC and with the project's
+constraints side by side, and requires the worst setup and hold slack and
+the setup and hold slack of every port to agree within 1 ps. It fails when
+an input delay is changed in a hand-off SDC.
+
+The timing models are written by ``scripts/drain_models.tcl``, one corner
+to a session with only that corner's libraries loaded, from the routed
+database and its SPEF, with the functional constraints less their
+``set_driving_cell`` line. The same session measures the core_clk mean
+register arrival and writes it into the model's comment.
+``scripts/check_drain_models.sh`` judges the drain link's arcs against the
+budget of section 6, moved by that insertion, and reads each model back
+into OpenSTA, where any message fails. A failing check stops the hand-off.
+
+The SRAM views are copied from the ones the block was placed, routed and
+timed with. Each file states that it is an abstract and that its figures
+are estimates (section 10).
+
+10. Estimates
+=============
 
 The ASAP7 kit ships no two-port SRAM, so ``sram_1r1w_128x64`` exists only
 as an abstract that the project generates (LEF, Liberty and a behavioural
 model). Its size is scaled from the kit's single-port 128x64 abstract, and
 its delays, capacitances, leakage and power are estimates. The GDS holds no
-layout of the macro's interior. Every figure that rests on the abstract is
-an estimate, including the block's area, the timing of the SRAM paths and
-the IR drop. A real macro with the same pins must replace the abstract, and
-the block must then be signed off again.
+layout of the macro's interior, so the chip must merge the real macro's
+layout, and DRC and LVS have not seen it.
+
+The following figures rest on the abstract and are estimates:
+
+* the outline and the utilisation, from the SRAM area
+* the timing of every path into or out of an SRAM
+* the core_clk insertion, because the SRAM clock pins hang on the core_clk
+  register tree, and so every arc of the timing models
+* power and the IR drop, with the assumed 3.5 mW for each SRAM
+
+A real macro with the same pins must replace the abstract, and the block
+must then be signed off again.
+
+11. Figures of Run r13
+======================
+
+The figures below come from the routed database of run r13 (commit
+a2f47f2), on which the whole sign-off run passed, and from the hand-off
+written from that database. They rest on the SRAM abstract (section 10).
+
+11.1 Clock Insertion
+--------------------
+
+The clock insertion of run r13 (commit a2f47f2) is given in the following
+table. The model's mean is measured without the driving cell on the clock
+port, and sign-off's mean with it. The clock tree path arcs are the models'
+rise arcs. Figures are in ps.
+
+========  ======  ============  ===============  ==============
+Clock     Corner  Mean, model   Clock tree path  Mean, sign-off
+========  ======  ============  ===============  ==============
+core_clk  SS      220.0         191.4 to 266.6   246.1
+core_clk  FF      136.5         113.3 to 172.3   146.8
+cfg_clk   SS      not measured  218.5 to 272.2   236.3
+cfg_clk   FF      not measured  129.5 to 165.4   140.3
+========  ======  ============  ===============  ==============
+
+With sign-off's means, cfg_clk reaches its registers 9.8 ps before
+core_clk at SS and 6.5 ps before it at FF. The AXI4-Lite ports keep
+287.7 ps of setup slack at SS and 19.3 ps of hold slack at FF against
+their budget.
+
+11.2 Hand-off SDCs
+------------------
+
+The slack that the hand-off SDC check of run r13 (commit a2f47f2) measured
+is given in the following table. The project's constraints gave the same
+worst slack, and all 963 ports agreed within 0.001 ps.
+
+======  ======  ==============  ============
+Mode    Corner  Setup (ps)      Hold (ps)
+======  ======  ==============  ============
+func    SS      0.293           14.399
+func    FF      176.024         9.348
+shift   SS      6,351.704       29.713
+shift   FF      6,655.932       10.177
+======  ======  ==============  ============
+
+11.3 Abstract LEF
+-----------------
+
+The results of the LEF check of run r13 (commit a2f47f2) are given in the
+following table. The check passed.
+
+=====================  =====================================================
+Item                   Result
+=====================  =====================================================
+Outline                OVERLAP is the L, 198.720 x 124.200 um, notch from
+                       (119.232, 62.100) um
+Obstructions           M1 to M8 over the L only, the notch clear
+Signal pins            963, each on its edge
+Drain pins             353, in the order of section 5
+Supply pins            VDD and VSS, each 27 M9 straps
+=====================  =====================================================
+
+11.4 Timing Models
+------------------
+
+The drain link's arcs in the timing models of run r13 (commit a2f47f2),
+counted from the mean register arrival, are given in ps in the following
+table. Both models passed and read back into OpenSTA with no message.
+
+==========================  ===============  ===============  ============
+Arc                         SS               FF               Limit
+==========================  ===============  ===============  ============
+Clock-to-output, drain_*    120.6 to 207.8   55.7 to 97.7     10 to 580
+``drain_ready`` setup       461.9            217.1            at most 580
+``drain_ready`` hold        -174.4           -73.5            at most -10
+==========================  ===============  ===============  ============
+
+11.5 Scan Chains
+----------------
+
+The chains of run r13 (commit a2f47f2) are given in the following table.
+The shift simulation of the routed netlist at 100 MHz passed on every
+chain.
+
+=====  ========  =====  ====================
+Chain  Clock     Flops  ``scan_out``
+=====  ========  =====  ====================
+0      core_clk  1,114  ``scan_in``
+1      core_clk  1,114  ``scan_in``
+2      core_clk  1,115  ``scan_in`` inverted
+3      core_clk  1,114  ``scan_in``
+4      core_clk  1,115  ``scan_in`` inverted
+5      core_clk  1,114  ``scan_in``
+6      core_clk  1,115  ``scan_in`` inverted
+7      cfg_clk   186    ``scan_in``
+=====  ========  =====  ====================
+
+11.6 IR Drop
+------------
+
+The static drop of run r13 (commit a2f47f2), from the 42 VDD and 48 VSS
+feed points of section 8 at the workload's power at TT, is given in the
+following table.
+The VSS drop takes the whole of the block's share.
+
+=====  ==================  ========
+Rail   Drop                Limit
+=====  ==================  ========
+VDD    1.32%               3%
+VSS    3.00% (21.0 mV)     3%
+=====  ==================  ========
