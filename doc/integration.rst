@@ -346,17 +346,18 @@ The following figures rest on the abstract and are estimates:
 A real macro with the same pins must replace the abstract, and the block
 must then be signed off again.
 
-11. Figures of Run r13
+11. Figures of Run r17
 ======================
 
-The figures below come from the routed database of run r13 (commit
-a2f47f2), on which the whole sign-off run passed, and from the hand-off
-written from that database. They rest on the SRAM abstract (section 10).
+The figures below come from the routed database of run r17 (commit
+3bd738d), a clean rebuild on which the whole sign-off run passed, and from
+the hand-off written from that database. They rest on the SRAM abstract
+(section 10).
 
 11.1 Clock Insertion
 --------------------
 
-The clock insertion of run r13 (commit a2f47f2) is given in the following
+The clock insertion of run r17 (commit 3bd738d) is given in the following
 table. The model's mean is measured without the driving cell on the clock
 port, and sign-off's mean with it. The clock tree path arcs are the models'
 rise arcs. Figures are in ps.
@@ -364,37 +365,37 @@ rise arcs. Figures are in ps.
 ========  ======  ============  ===============  ==============
 Clock     Corner  Mean, model   Clock tree path  Mean, sign-off
 ========  ======  ============  ===============  ==============
-core_clk  SS      220.0         191.4 to 266.6   246.1
-core_clk  FF      136.5         113.3 to 172.3   146.8
-cfg_clk   SS      not measured  218.5 to 272.2   236.3
-cfg_clk   FF      not measured  129.5 to 165.4   140.3
+core_clk  SS      252.7         207.2 to 319.5   277.2
+core_clk  FF      158.2         128.2 to 207.0   168.3
+cfg_clk   SS      not measured  253.6 to 316.3   271.8
+cfg_clk   FF      not measured  149.6 to 194.1   160.3
 ========  ======  ============  ===============  ==============
 
-With sign-off's means, cfg_clk reaches its registers 9.8 ps before
-core_clk at SS and 6.5 ps before it at FF. The AXI4-Lite ports keep
-287.7 ps of setup slack at SS and 19.3 ps of hold slack at FF against
+With sign-off's means, cfg_clk reaches its registers 5.4 ps before
+core_clk at SS and 8.0 ps before it at FF. The AXI4-Lite ports keep
+331.9 ps of setup slack at SS and 17.1 ps of hold slack at FF against
 their budget.
 
 11.2 Hand-off SDCs
 ------------------
 
-The slack that the hand-off SDC check of run r13 (commit a2f47f2) measured
+The slack that the hand-off SDC check of run r17 (commit 3bd738d) measured
 is given in the following table. The project's constraints gave the same
 worst slack, and all 963 ports agreed within 0.001 ps.
 
 ======  ======  ==============  ============
 Mode    Corner  Setup (ps)      Hold (ps)
 ======  ======  ==============  ============
-func    SS      0.293           14.399
-func    FF      176.024         9.348
-shift   SS      6,351.704       29.713
-shift   FF      6,655.932       10.177
+func    SS      1.635           15.104
+func    FF      172.650         2.773
+shift   SS      6,395.890       18.452
+shift   FF      6,678.926       3.120
 ======  ======  ==============  ============
 
 11.3 Abstract LEF
 -----------------
 
-The results of the LEF check of run r13 (commit a2f47f2) are given in the
+The results of the LEF check of run r17 (commit 3bd738d) are given in the
 following table. The check passed.
 
 =====================  =====================================================
@@ -411,49 +412,48 @@ Supply pins            VDD and VSS, each 27 M9 straps
 11.4 Timing Models
 ------------------
 
-The drain link's arcs in the timing models of run r13 (commit a2f47f2),
+The drain link's arcs in the timing models of run r17 (commit 3bd738d),
 counted from the mean register arrival, are given in ps in the following
 table. Both models passed and read back into OpenSTA with no message.
 
 ==========================  ===============  ===============  ============
 Arc                         SS               FF               Limit
 ==========================  ===============  ===============  ============
-Clock-to-output, drain_*    120.6 to 207.8   55.7 to 97.7     10 to 580
-``drain_ready`` setup       461.9            217.1            at most 580
-``drain_ready`` hold        -174.4           -73.5            at most -10
+Clock-to-output, drain_*    111.5 to 229.0   53.7 to 118.6    10 to 580
+``drain_ready`` setup       437.6            213.2            at most 580
+``drain_ready`` hold        -147.7           -72.5            at most -10
 ==========================  ===============  ===============  ============
 
 11.5 Scan Chains
 ----------------
 
-The chains of run r13 (commit a2f47f2) are given in the following table.
+The chains of run r17 (commit 3bd738d) are given in the following table.
 The shift simulation of the routed netlist at 100 MHz passed on every
 chain.
 
 =====  ========  =====  ====================
 Chain  Clock     Flops  ``scan_out``
 =====  ========  =====  ====================
-0      core_clk  1,114  ``scan_in``
-1      core_clk  1,114  ``scan_in``
-2      core_clk  1,115  ``scan_in`` inverted
-3      core_clk  1,114  ``scan_in``
-4      core_clk  1,115  ``scan_in`` inverted
-5      core_clk  1,114  ``scan_in``
-6      core_clk  1,115  ``scan_in`` inverted
+0      core_clk  1,145  ``scan_in`` inverted
+1      core_clk  1,145  ``scan_in`` inverted
+2      core_clk  1,146  ``scan_in``
+3      core_clk  1,145  ``scan_in`` inverted
+4      core_clk  1,146  ``scan_in``
+5      core_clk  1,145  ``scan_in`` inverted
+6      core_clk  1,146  ``scan_in``
 7      cfg_clk   186    ``scan_in``
 =====  ========  =====  ====================
 
 11.6 IR Drop
 ------------
 
-The static drop of run r13 (commit a2f47f2), from the 42 VDD and 48 VSS
+The static drop of run r17 (commit 3bd738d), from the 42 VDD and 48 VSS
 feed points of section 8 at the workload's power at TT, is given in the
-following table.
-The VSS drop takes the whole of the block's share.
+following table. Each rail uses less than half of the block's share.
 
 =====  ==================  ========
 Rail   Drop                Limit
 =====  ==================  ========
-VDD    1.32%               3%
-VSS    3.00% (21.0 mV)     3%
+VDD    1.34% (9.37 mV)     3%
+VSS    1.30% (9.09 mV)     3%
 =====  ==================  ========

@@ -169,3 +169,43 @@ tie cells spread.
      - 0
      - 7,314.7
      - r12_m5_straps.rst
+   * - r14
+     - uncommitted
+     - detailed route, ECO stopped
+     - -8.5
+     - -24.3
+     - +6.8
+     - 0
+     - 0
+     - 7,458.9
+     - r14_write_word.rst
+   * - r15
+     - uncommitted
+     - global route
+     - -7.8
+     - -36.8
+     - +10.1
+     - 0
+     - -
+     - 7,513.2
+     - r14_write_word.rst
+   * - r16
+     - 01185ae
+     - global route
+     - +10.8
+     - 0
+     - +10.3
+     - 0
+     - -
+     - 7,516.9
+     - r14_write_word.rst
+   * - r17
+     - 3bd738d
+     - clean rebuild, GDS, whole sign-off
+     - +1.6
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 7,516.9
+     - r17_clean_rebuild.rst

@@ -4,16 +4,16 @@ termite_rop,bench_merge_quads_per_kcycle,667
 termite_rop,bench_opaque_quads_per_kcycle,1000
 termite_rop,bench_workload_end_ns,4809
 termite_rop,bench_workload_start_ns,302
-termite_rop,cell_area_um2,7314.71
+termite_rop,cell_area_um2,7516.92
 termite_rop,core_area_um2,23304.7
 termite_rop,die_area_um2,24681
 termite_rop,excepted_endpoints,8
 termite_rop,exceptions,6
-termite_rop,hold_slack_ns,0.009348
+termite_rop,hold_slack_ns,0.002773
 termite_rop,max_delays_ns,12.814
 termite_rop,period_ns,0.938
-termite_rop,power_mw,42.1302
-termite_rop,setup_slack_ns,0.000293
-termite_rop,synth_cells,41983
-termite_rop,timed_endpoints,33898
-termite_rop,wire_length_um,303447
+termite_rop,power_mw,43.2524
+termite_rop,setup_slack_ns,0.001635
+termite_rop,synth_cells,41361
+termite_rop,timed_endpoints,34802
+termite_rop,wire_length_um,314297
