@@ -152,7 +152,8 @@ The design is flat, so no script for flat timing across a hierarchy is needed.
 The project needs the machine's `signoff` command, which is the sign-off of this
 design; only its SIGNOFF PASS counts as signed off. It also uses OpenROAD,
 OpenROAD-flow-scripts (synthesis only), Yosys with its built-in slang front end,
-Verilator, Python 3 and, outside CI, rumur for the protocol models.
+Verilator, Icarus Verilog, Python 3 with docutils and, outside CI, rumur for
+the protocol models.
 
 ## Building and testing
 
@@ -161,7 +162,9 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's unit checks, a document check, `signoff run --only
-lock,design,bench,coverage,mutants`, the testbench at LANES 2 and 3, synthesis, the flow
+lock,design,bench,coverage,mutants`, the testbench at LANES 2 and 3, the SRAM
+read check of every bench run with its failure on a bad wrapper, the
+four-state reset run and the latency run (Icarus), synthesis, the flow
 through placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the floorplan and
 scan check with its failure on a bad database, the constraint check with its
@@ -173,6 +176,7 @@ the run records use timing-driven placement (`make -f flow/pnr.mk place`).
 Other targets: `make` (every stage to GDS and the hand-off views),
 `make signoff` (every stage from a clean checkout, then the whole `signoff
 run` and the project's own checks on the routed database; it took about
-an hour on 8 threads for run r17), `make handoff`, `make synth`, `make own-checks`,
+an hour on 8 threads for run r17, and `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`), `make handoff`, `make synth`, `make own-checks`,
 `make model` (the Murphi models, outside CI), `make views`,
 `make power-sources`.
