@@ -346,18 +346,22 @@ The following figures rest on the abstract and are estimates:
 A real macro with the same pins must replace the abstract, and the block
 must then be signed off again.
 
-11. Figures of Run r17
-======================
+11. Figures of the Release Run
+==============================
 
-The figures below come from the routed database of run r17 (commit
-3bd738d), a clean rebuild on which the whole sign-off run passed, and from
-the hand-off written from that database. They rest on the SRAM abstract
-(section 10).
+The figures below come from run r18, ``make signoff`` and ``make handoff``
+in a fresh clone of release 1.0 (tag ``v1.0``, commit d607615), on which
+the whole sign-off run passed, and from the views that it wrote. They rest
+on the SRAM abstract (section 10). Run r18 rebuilt the database of run r17
+(commit 3bd738d) from the same sources. Placement and global routing
+repeated r17's exactly, but detailed routing did not, so the timing
+figures differ from r17's by a few ps (worst setup at SS +0.6 against
++1.6 ps, worst hold at SS +8.9 against +15.1 ps).
 
 11.1 Clock Insertion
 --------------------
 
-The clock insertion of run r17 (commit 3bd738d) is given in the following
+The clock insertion of run r18 (release 1.0) is given in the following
 table. The model's mean is measured without the driving cell on the clock
 port, and sign-off's mean with it. The clock tree path arcs are the models'
 rise arcs. Figures are in ps.
@@ -365,37 +369,37 @@ rise arcs. Figures are in ps.
 ========  ======  ============  ===============  ==============
 Clock     Corner  Mean, model   Clock tree path  Mean, sign-off
 ========  ======  ============  ===============  ==============
-core_clk  SS      252.7         207.2 to 319.5   277.2
-core_clk  FF      158.2         128.2 to 207.0   168.3
-cfg_clk   SS      not measured  253.6 to 316.3   271.8
-cfg_clk   FF      not measured  149.6 to 194.1   160.3
+core_clk  SS      253.4         208.0 to 321.4   277.9
+core_clk  FF      158.9         128.9 to 207.1   169.0
+cfg_clk   SS      not measured  253.6 to 316.0   271.8
+cfg_clk   FF      not measured  149.6 to 193.8   160.3
 ========  ======  ============  ===============  ==============
 
-With sign-off's means, cfg_clk reaches its registers 5.4 ps before
-core_clk at SS and 8.0 ps before it at FF. The AXI4-Lite ports keep
-331.9 ps of setup slack at SS and 17.1 ps of hold slack at FF against
+With sign-off's means, cfg_clk reaches its registers 6.1 ps before
+core_clk at SS and 8.7 ps before it at FF. The AXI4-Lite ports keep
+331.4 ps of setup slack at SS and 17.1 ps of hold slack at FF against
 their budget.
 
 11.2 Hand-off SDCs
 ------------------
 
-The slack that the hand-off SDC check of run r17 (commit 3bd738d) measured
+The slack that the hand-off SDC check of run r18 (release 1.0) measured
 is given in the following table. The project's constraints gave the same
 worst slack, and all 963 ports agreed within 0.001 ps.
 
 ======  ======  ==============  ============
 Mode    Corner  Setup (ps)      Hold (ps)
 ======  ======  ==============  ============
-func    SS      1.635           15.104
-func    FF      172.650         2.773
-shift   SS      6,395.890       18.452
-shift   FF      6,678.926       3.120
+func    SS      0.612           8.900
+func    FF      173.049         2.662
+shift   SS      6,395.359       18.484
+shift   FF      6,678.614       5.687
 ======  ======  ==============  ============
 
 11.3 Abstract LEF
 -----------------
 
-The results of the LEF check of run r17 (commit 3bd738d) are given in the
+The results of the LEF check of run r18 (release 1.0) are given in the
 following table. The check passed.
 
 =====================  =====================================================
@@ -412,22 +416,22 @@ Supply pins            VDD and VSS, each 27 M9 straps
 11.4 Timing Models
 ------------------
 
-The drain link's arcs in the timing models of run r17 (commit 3bd738d),
+The drain link's arcs in the timing models of run r18 (release 1.0),
 counted from the mean register arrival, are given in ps in the following
 table. Both models passed and read back into OpenSTA with no message.
 
 ==========================  ===============  ===============  ============
 Arc                         SS               FF               Limit
 ==========================  ===============  ===============  ============
-Clock-to-output, drain_*    111.5 to 229.0   53.7 to 118.6    10 to 580
-``drain_ready`` setup       437.6            213.2            at most 580
-``drain_ready`` hold        -147.7           -72.5            at most -10
+Clock-to-output, drain_*    110.9 to 230.5   53.2 to 119.3    10 to 580
+``drain_ready`` setup       440.0            214.5            at most 580
+``drain_ready`` hold        -150.0           -73.9            at most -10
 ==========================  ===============  ===============  ============
 
 11.5 Scan Chains
 ----------------
 
-The chains of run r17 (commit 3bd738d) are given in the following table.
+The chains of run r18 (release 1.0) are given in the following table.
 The shift simulation of the routed netlist at 100 MHz passed on every
 chain.
 
@@ -447,7 +451,7 @@ Chain  Clock     Flops  ``scan_out``
 11.6 IR Drop
 ------------
 
-The static drop of run r17 (commit 3bd738d), from the 42 VDD and 48 VSS
+The static drop of run r18 (release 1.0), from the 42 VDD and 48 VSS
 feed points of section 8 at the workload's power at TT, is given in the
 following table. Each rail uses less than half of the block's share.
 

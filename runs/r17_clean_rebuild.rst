@@ -85,7 +85,8 @@ rose with the deeper tree of the 24 quarter gates and the write registers
 (mean core_clk arrival 277.2 ps at SS, against 245.8 ps on r13). The ECO
 runs only when a figure misses, so it did not add margin, and the cells
 grew by 1,562 with the 217 write-register flops, 18 more clock gates and
-the repair at global route. The worst paths of each kind are in
+the repair at global route. The 1.2 mW more of estimated power was not
+broken down by cell. The worst paths of each kind are in
 ``r17_worst_paths.txt``.
 
 Own Checks

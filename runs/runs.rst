@@ -209,3 +209,13 @@ tie cells spread.
      - 0
      - 7,516.9
      - r17_clean_rebuild.rst
+   * - r18
+     - d607615 (v1.0)
+     - release clean clone, GDS, whole sign-off, hand-off
+     - +0.6
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 7,516.9
+     - r18_release.rst

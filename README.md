@@ -24,7 +24,9 @@ of commit 3bd738d, with an empty build folder and OpenROAD at 8 threads
 PASS** from `signoff run signoff/termite_rop.toml` (no `--only`, both
 modes at SS, TT and FF), and every one of the project's own checks passed.
 `signoff/pending` is empty. Commits after 3bd738d up to the release change
-only documents and run records. The RTL was frozen at commit 0a2c022 and
+only documents and run records. Run r18 repeated the whole build, sign-off
+and hand-off in a fresh clone of the release commit and passed too
+(`runs/r18_release.rst`). The RTL was frozen at commit 0a2c022 and
 changed once more at commit d5a72ab, for the reasons in
 `runs/r14_write_word.rst`. The outline is frozen at 198.720 x 124.200 um
 with the notch from (119.232, 62.100), derived in section 13.8 of the
@@ -79,12 +81,17 @@ describes them and section 11 gives their figures.
 
 ## Release 1.0
 
-Release 1.0 (tag `v1.0`) signs off the block as built by run r17 from
-commit 3bd738d: SIGNOFF PASS with every check of the command and every own
-check passing, and nothing in `signoff/pending`. Its layout and timing
-rest on the abstract SRAM views, so power, IR drop and the SRAM paths are
-estimates until the real macro views replace them. The thin margins below
-are passes, not misses.
+Release 1.0 is commit d607615, tagged `v1.0`. It signs off the block as
+built by run r17 from commit 3bd738d and again by the release run r18 in a
+fresh clone of d607615: in r18, `make signoff` (3,396 s at 8 threads),
+`make handoff` (168 s), every own check's fault case and `signoff run
+--release` all passed, the sign-off runs with SIGNOFF PASS (30 checks
+passed, four with nothing to judge) and the record within 2% of r17's.
+Nothing stands in `signoff/pending`. The hand-off views of r18 are the
+release's views, and the integration notes give their figures. The layout
+and timing rest on the abstract SRAM views, so power, IR drop and the SRAM
+paths are estimates until the real macro views replace them. The thin
+margins below are passes, not misses.
 
 ## Closed and open
 
@@ -115,9 +122,13 @@ Closed:
   flow's `scan_en` multicycle, timed for real by sign-off's shift mode.
 
 Open, and weaknesses:
-- Thin margins that pass: setup +1.6 ps at SS, hold +2.8 ps at FF, port
-  skew 41.7 of 46.9 ps at FF and the worst signal slew 315.2 of 320 ps at
-  SS. The ECO runs only when a figure misses, so it added no margin on r17.
+- Thin margins that pass: setup +1.6 ps at SS (+0.6 ps on r18), hold
+  +2.8 ps at FF, port skew 41.7 of 46.9 ps at FF and the worst signal slew
+  315.2 of 320 ps at SS (319.3 on r18). Detailed routing does not repeat
+  exactly from run to run, and moved setup by 1 ps and hold at SS by 6 ps
+  between r17 and r18, so a rebuild could miss. The ECO runs only when a
+  figure misses, so it added no margin; a target above zero for it is the
+  next step.
 - The ECO's incremental route can stop with `DRT-1231` on a pin of a cell
   it did not touch; the Makefile then routes every net again, which took
   back most of a round's repair on r14 (-8.5 to -7.3 ps).
@@ -127,7 +138,6 @@ Open, and weaknesses:
   run), and the hazard tracker's buffer index reset, which the test plan
   (`tests/cases/README.rst`, section 5) argues changes no port or SRAM pin.
   The proof run for that argument is not kept in the repository.
-- `signoff run --release` has not been run.
 
 The design is flat, so no script for flat timing across a hierarchy is needed.
 
