@@ -49,9 +49,25 @@ Drain hold from registers    -72.5 ps at FF    -73.9 ps at FF
 
 So a rebuild moves the routed figures by a few ps, which is more than the
 margins that setup, FF hold and the worst signal slew keep. The worst setup
-path is the same SRAM read path as r17's (``r17_worst_paths.txt``). A
-setup and hold target for the ECO, run even when both are met, is the next
-step to give every rebuild room.
+path is the same SRAM read path as r17's (``r17_worst_paths.txt``).
+
+ECO Trial r19
+=============
+
+Run r19 tried the step that would give every rebuild room: the ECO on a
+copy of r18's routed database, with its loop held until setup and hold
+both reach +5 ps instead of 0 (a scratch copy of ``eco.tcl``, not
+committed). Its first round changed 19 cells and touched 40 nets, then
+the incremental route stopped, as on r12 and r14, on a pin of a cell that
+the round did not touch::
+
+    eco: round 1, 19 cells changed, 40 nets touched by the repair, 2229 around them
+    [ERROR DRT-1231] Pin mover.drain_word\[1344\]$_DFF_P_/SE does not have access point
+
+The Makefile's fallback, which routes every net again, took back most of a
+round's gain on r14, so a margin target first needs the incremental route
+to get past ``DRT-1231``. Each stop so far (r12, r14, r19) was on a scan
+flop's SE or D pin.
 
 The layout picture is ``r18_final.png``. The hand-off views of this run
 are the release's, and the integration notes give their figures.

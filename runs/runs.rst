@@ -219,3 +219,13 @@ tie cells spread.
      - 0
      - 7,516.9
      - r18_release.rst
+   * - r19
+     - 687abe1 + trial ECO
+     - ECO on r18's route, target +5 ps; stopped
+     - +0.6
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 7,516.9
+     - r18_release.rst

@@ -131,7 +131,9 @@ Open, and weaknesses:
   next step.
 - The ECO's incremental route can stop with `DRT-1231` on a pin of a cell
   it did not touch; the Makefile then routes every net again, which took
-  back most of a round's repair on r14 (-8.5 to -7.3 ps).
+  back most of a round's repair on r14 (-8.5 to -7.3 ps). A trial ECO on
+  the release run's database with a +5 ps target (r19) stopped the same
+  way, so the margin target waits on this.
 - Two mutant survivors of sign-off's mutants check, whose benches may not
   reach inside the design: SRAM read enable held on (caught by the SRAM
   read check of `tests/sram_read_check_tb.sv`, which that check does not
