@@ -141,8 +141,9 @@ The cases of the second review are given in the following table.
 The review of the release 1.1 change covered the ERROR_TILE register and
 the ECO that adds it to the routed database of release 1.0. E1 to E3 were
 fixed in the plan before the change was designed. The release 1.1 ECO run
-named below is the sign-off run of the ECO's own configuration, run r25
-(``runs/r24_release_1_1.rst``). The findings are given in the following table,
+named below is the sign-off run of the ECO's own configuration, run r25;
+the release run r27 of commit 7ecafe2 repeated its netlist and figures
+and passed the same checks (``runs/r24_release_1_1.rst``). The findings are given in the following table,
 with the later cases F1 to F9 and two ambiguities of the text (A1 and A2).
 
 .. list-table::

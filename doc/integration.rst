@@ -489,14 +489,15 @@ The new flops join the scan chains of their own domain, so the chain
 lengths differ from those of section 11.5. The chain description in the
 hand-off of each release gives that release's chains.
 
-The figures of the release 1.1 ECO, run r25, are given in the following
-table. Run r25 ran the ECO of commit 42bafd6 on the routed database of
-run r20, which the release 1.0 part of the clean-clone run r24 repeated
-exactly. The figures of release 1.0 are given in section 11. Power, IR
+The figures of release 1.1, from its release run r27, are given in the
+following table. Run r27 rebuilt release 1.0 and applied the ECO in a
+clean clone of the release commit 7ecafe2; its ECO gave the same netlist
+and sign-off figures as run r25, the ECO of commit 42bafd6 on the routed
+database of run r20. The figures of release 1.0 are given in section 11. Power, IR
 drop and the SRAM paths rest on the abstract SRAM views and are estimates.
 
 ==============================  ==========================================
-Item                            Release 1.1 (r25)
+Item                            Release 1.1 (r27)
 ==============================  ==========================================
 Worst setup slack at SS         +15.4 ps (func), +6.42 ns (shift)
 Worst hold slack at FF          +6.0 ps

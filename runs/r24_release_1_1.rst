@@ -1,17 +1,18 @@
 .. ===========================================================================
-.. r24_release_1_1.rst    Runs r20 to r25: the release 1.1 ECO
+.. r24_release_1_1.rst    Runs r20 to r27: the release 1.1 ECO
 .. ===========================================================================
 
 =======================================
-Runs r20 to r25: The Release 1.1 ECO
+Runs r20 to r27: The Release 1.1 ECO
 =======================================
 
 Release 1.1 adds the ERROR_TILE register as a functional ECO on the routed
 database of release 1.0 (the Datasheet, section 15). Run r20 rebuilt
 release 1.0 as the start of the ECO work, runs r21 to r23 found the
 faults of the ECO stage, run r25 ran the stage of the release commit on
-r20's database, and run r24 is the release run from a clean clone of
-commit 42bafd6 (tag ``v1.1``).
+r20's database, and runs r24, r26 and r27 are release runs from clean
+clones. Run r27, a clean clone of the release commit 7ecafe2 (tag
+``v1.1``), is the release run of release 1.1.
 
 The Patch
 =========
@@ -255,21 +256,92 @@ stopped again at 07:09, when the scan chain file fault of 42bafd6 made a
 clean clone of the fixed commit 7ecafe2 (run r26) the better use of the
 machine.
 
+Runs r26 and r27
+================
+
+Run r26 cloned commit 7ecafe2 beside the locked limits and started
+``make signoff``. It reached release 1.0's detailed routing with its
+global route figures equal to r20's (setup +10.8 ps, hold +10.3 ps) and
+was stopped there, since the ECO's routing attempts would not have ended
+before the session did.
+
+Run r27 is the release run of release 1.1. It cloned tag ``v1.1``
+(commit 7ecafe2) beside the locked limits, with an empty build folder,
+and ran ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads. The whole
+command took 7,789 s and ended with status 0. Its release 1.0 part
+repeated r20 exactly (setup +1.6 ps, hold +2.8 ps, wire length
+314,297 um) and ended after 48 minutes, sign-off and own checks included:
+
+.. code-block:: text
+
+   SIGNOFF PASS termite_rop: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   own-checks: 0 of 5 checks failed
+
+The ECO stage took 3,868 s, with the same two DRT-1231 stops as r25, each
+caught and routed again:
+
+.. code-block:: text
+
+   eco: 709 nets changed (242 had wires), 25 more on 24 release cells they reach and 286 around those cells lose their wires
+   eco: DRT-1231 on mover.drain_word\[214\]$_DFF_P_/SI, 4 nets of its cell lose their wires
+   eco: 13 nets of the cells around it lose their wires
+   eco: DRT-1231 on mover.drain_word\[127\]$_DFF_P_/SI, 2 nets of its cell lose their wires
+   eco: 35 nets of the cells around it lose their wires
+   eco: after round 0, setup +15.4 ps, hold +6.0 ps
+
+The ECO's sign-off and the own checks on its database followed, with
+the scan shift check reading the chain file as the stage wrote it:
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed
+   SIGNOFF PASS termite_rop_1_1: 30 passed; not applicable: antenna, levels, faults, record
+   check_scan_shift: PASS 8 chains, 8253 flops, each scan_out matches its scan_in after exactly the chain length (... chain 6 1178 flops, chain 7 203 flops) over 1578 cycles at 100 MHz
+   own-checks: 0 of 5 checks failed
+
+The ECO's netlist is byte for byte that of r25, its placement picture
+is r25's (``r25_eco_cells.png``), and the ``--record`` wrote the same
+``runs/signoff.csv`` as r25's, so every figure of r25 in the tables above
+is also r27's: setup +15.4 ps at SS, hold +6.0 ps at FF, cells_added 467,
+cells_removed 94, cells_moved 0 and nets_rerouted 1,537.
+``r27_final.png`` is the routed layout of release 1.1, drawn by
+``flow/scripts/finish.tcl`` from r27's final database.
+
+After ``make signoff``, in the same clone, the following ran, the three
+runs of the first row side by side:
+
+==========================================================  ==============  ===========
+Command                                                     Result          Wall time
+==========================================================  ==============  ===========
+``make handoff``                                            every check     1,134 s
+                                                            passed, LEF
+                                                            equal
+``signoff run signoff/termite_rop.toml --release``          SIGNOFF PASS,   989 s
+                                                            30 passed
+``signoff run signoff/termite_rop_1_1.toml --release``      SIGNOFF PASS,   1,037 s
+                                                            31 passed
+``make -f scripts/checks.mk own-checks-faults`` on the      every fault     137 s
+ECO's database                                              case caught
+==========================================================  ==============  ===========
+
+The ``--release`` runs had their own ``--out`` folders. The hand-off's
+own lines read:
+
+.. code-block:: text
+
+   check_handoff_sdc: PASS func ss: worst setup 15.431 / 15.431 ps, hold 14.512 / 14.512 ps (project / hand-off), 963 ports within 0.001 ps
+   check_handoff_sdc: PASS func ff: worst setup 172.199 / 172.199 ps, hold 5.982 / 5.982 ps (project / hand-off), 963 ports within 0.000 ps
+   check_lef: PASS build/handoff/termite_rop.lef
+   compare_lef: PASS 7813 statements and 965 pins equal
+   lef_compare_fault: PASS the comparison failed on a moved pin
+
 Not Run or Not Met
 ==================
 
-- A whole ``make signoff`` of the release commit from a clean clone, with
-  both verdicts and every own check passing in one run, is not yet done.
-- The scan chain file of 42bafd6 cannot be read by the scan shift check;
-  r25's check ran on a corrected copy.
-- ``signoff run --release`` ran only in the working tree, on r20's and
-  r25's databases, where both passed (``SIGNOFF PASS termite_rop: 30
-  passed`` and ``SIGNOFF PASS termite_rop_1_1: 31 passed``, record
-  included), not in a clean clone.
-- Run r26, a clean clone of 7ecafe2 beside the locked limits, started at
-  07:09 and reached release 1.0's detailed routing with its global route
-  figures equal to r20's (setup +10.8 ps, hold +10.3 ps). It was stopped
-  there, since the ECO's routing attempts would not have ended before the
-  session did.
-- Every DRT-1231 stop costs a whole routing attempt, and both stops fall
-  on scan inputs of the mover's drain word next to new cells.
+- The DRT-1231 stops repeat from run to run on the same two scan inputs
+  of the mover's drain word next to new cells, and each costs a whole
+  routing attempt (about 20 minutes of r27's 3,868 s ECO stage).
+- The ECO's router keeps about 1,000 markers on clock nets with the
+  tree's non-default rule, which sign-off's routing check does not count.
+- Power, IR drop and the SRAM paths rest on the abstract SRAM views and
+  are estimates.

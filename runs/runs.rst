@@ -289,3 +289,23 @@ tie cells spread.
      - 0
      - 7,563.5
      - r24_release_1_1.rst
+   * - r26
+     - 7ecafe2
+     - release 1.1 clean clone; stopped in release 1.0's routing
+     - +10.8
+     - 0
+     - +10.3
+     - 0
+     - -
+     - 7,516.9
+     - r24_release_1_1.rst
+   * - r27
+     - 7ecafe2
+     - release 1.1 release run, clean clone; both releases signed off, hand-off
+     - +15.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 7,563.5
+     - r24_release_1_1.rst
