@@ -44,6 +44,8 @@ function_branch() {
        --out build/signoff/ci_function_1_1 -j 4
   step load_capture_proof tests/formal/run_load_capture.sh
   step load_capture_proof_fails_on_bad_input tests/formal/load_capture_fault.sh
+  step index_reset_proof tests/formal/run_index_reset.sh
+  step index_reset_proof_fails_on_bad_input tests/formal/index_reset_fault.sh
   step lanes_2_and_3 tests/run_lanes.sh
   step sram_reads tests/run_sram_reads.sh
   step reset_x make -f scripts/checks.mk check-reset-x

@@ -217,9 +217,11 @@ Open, and weaknesses:
 - Two mutant survivors of sign-off's mutants check, whose benches may not
   reach inside the design: SRAM read enable held on (caught by the SRAM
   read check of `tests/sram_read_check_tb.sv`, which that check does not
-  run), and the hazard tracker's buffer index reset, which the test plan
-  (`tests/cases/README.rst`, section 5) argues changes no port or SRAM pin.
-  The proof run for that argument is not kept in the repository.
+  run), and the hazard tracker's buffer index reset, which
+  `tests/formal/run_index_reset.sh` proves changes no output of the
+  tracker where that output is used (in CI, with a fault case); that the
+  tile buffer and tile control use the index only with its enable rests
+  on the reading in the test plan (`tests/cases/README.rst`, section 5).
 
 The design is flat, so no script for flat timing across a hierarchy is needed.
 
@@ -257,7 +259,9 @@ The test command, which CI runs, is
 It runs the model's unit checks, a document check, `signoff run --only
 lock,design,bench,coverage,mutants` for release 1.0 and again for release
 1.1 on the patched copy (`make eco-source`), the load-capture proof of
-release 1.1 (`tests/formal/run_load_capture.sh`) with its fault case, the testbench at LANES 2 and 3, the SRAM
+release 1.1 (`tests/formal/run_load_capture.sh`) and the index reset proof
+(`tests/formal/run_index_reset.sh`), each with its fault case, the
+testbench at LANES 2 and 3, the SRAM
 read check of every bench run with its failure on a bad wrapper, the
 four-state reset run and the latency run (Icarus), synthesis, the flow
 through placement (which stops on an unconstrained endpoint, a constraint that
