@@ -44,8 +44,9 @@ configurations (30 and 31 passed, the record included)
 (`runs/r24_release_1_1.rst`). The ECO of r27 gave the same netlist and
 the same record as run r25, the ECO of commit 42bafd6 on run r20's
 database. Commits after 7ecafe2 add run records, documents and the index
-reset proof (`tests/formal/`, run by CI), and change no file that `make
-signoff` or `make handoff` reads.
+reset proof (`tests/formal/`, run by CI). Of the files that `make
+signoff` or `make handoff` reads they change only `runs/signoff.csv`,
+which gains the `termite_rop_1_1` rows, as r27's `--record` wrote them.
 
 Release 1.0 is the commit tagged `v1.0`. `make signoff` from a fresh clone
 of commit 3bd738d, with an empty build folder and OpenROAD at 8 threads
