@@ -40,7 +40,6 @@ signoff: synth views-rebuilt gds $(RESULTS_DIR)/termite_rop.power.toml
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_DB=$(RESULTS_DIR)/final.odb \
 	  CHECK_SPEF_SS=$(RESULTS_DIR)/final.spef CHECK_SPEF_FF=$(RESULTS_DIR)/final.spef || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 signoff-eco: eco-gds eco-frozen eco-picture

@@ -73,7 +73,8 @@
       "+test=cfg_reset",
       "+test=queue_full",
       "+test=axil",
-      "+test=errors"
+      "+test=errors",
+      "+test=error_tile"
     ]
   },
   "spec": "doc/specification.rst",

@@ -343,3 +343,186 @@ def run(memory: Dict[int, int], commands: List[Command], quads: List[Quad]) -> L
                                   beats=drain_tile(buffers[current]),
                                   reused=reused))
     return results
+
+
+# ============================================================================
+# Fabric error registers
+# ============================================================================
+
+@dataclass
+class ErrorTile:
+    """FABRIC_ERROR in STATUS and the ERROR_TILE register, cfg domain."""
+    fabric_error: bool = False
+    tile_x: int = 0
+    tile_y: int = 0
+    multiple: bool = False
+
+    def value(self) -> int:
+        return (self.tile_x & 0xFF) | (self.tile_y & 0xFF) << 8 | int(self.multiple) << 16
+
+    def error(self, command: Command, with_clear: bool = False) -> None:
+        """Completion of a load that received a beat other than OKAY."""
+        if self.fabric_error and not with_clear:
+            self.multiple = True
+            return
+        self.fabric_error = True
+        self.tile_x = command.tile_x
+        self.tile_y = command.tile_y
+        self.multiple = False
+
+    def clear(self) -> None:
+        self.fabric_error = False
+        self.multiple = False
+
+    def cfg_reset(self) -> None:
+        self.fabric_error = False
+        self.tile_x = 0
+        self.tile_y = 0
+        self.multiple = False
+
+    def core_reset(self) -> None:
+        pass
+
+
+# Script steps of an error register case, opcode in bits 63:56
+STEP_COMMAND = 1
+STEP_QUADS = 2
+STEP_WAIT_LOAD = 3
+STEP_WAIT_DRAIN = 4
+STEP_CLEAR = 5
+STEP_EXPECT = 6
+STEP_WRITE_ERROR_TILE = 7
+STEP_CORE_RESET = 8
+STEP_CFG_RESET = 9
+STEP_TRIAL = 10
+STEP_CALIBRATE = 11
+STEP_COLLIDE = 12
+STEP_IDLE = 13
+NO_COMMAND = 0xFF
+
+
+@dataclass
+class Step:
+    opcode: int
+    first: int = NO_COMMAND
+    second: int = NO_COMMAND
+    fabric_error: bool = False
+    error_tile: int = 0
+
+    def pack(self) -> int:
+        return (self.opcode << 56 | (self.first & 0xFF) << 48 | (self.second & 0xFF) << 40
+                | int(self.fabric_error) << 32 | self.error_tile)
+
+
+def error_script(commands: List[Command], faults: List[int], steps: List[Step]) -> List[Step]:
+    """Steps with the register values that each reading step expects.
+
+    A load completes, and a faulty load raises its error event, in command
+    order, at the latest by the wait step that names its command or a later
+    one. Steps that touch the registers are refused while a faulty load may
+    still complete, because their order against its event would be open.
+    """
+    register = ErrorTile()
+    identities: List[Optional[Tuple[int, int, int]]] = [None, None]
+    previous_buffer = 1
+    pending: List[int] = []
+    written: List[int] = []
+    trial_held = False
+    results = []
+
+    def core_reset() -> None:
+        nonlocal identities, previous_buffer, pending, written, trial_held
+        register.core_reset()
+        identities = [None, None]
+        previous_buffer = 1
+        pending = []
+        written = []
+        trial_held = False
+
+    def write_command(index: int) -> None:
+        nonlocal previous_buffer
+        identity = commands[index].identity()
+        held = [buffer for buffer in range(2) if identities[buffer] == identity]
+        if held:
+            previous_buffer = held[0]
+            return
+        previous_buffer = 1 - previous_buffer
+        identities[previous_buffer] = identity
+        if faults[index]:
+            pending.append(index)
+
+    def complete_through(index: int) -> None:
+        position = written.index(index)
+        for earlier in written[:position + 1]:
+            if earlier in pending:
+                pending.remove(earlier)
+                register.error(commands[earlier])
+
+    def quiet(step: Step) -> None:
+        if pending:
+            raise ValueError(f"step {step.opcode} while the faulty loads of {pending} may complete")
+
+    for step in steps:
+        result = Step(step.opcode, step.first, step.second)
+        if step.opcode == STEP_COMMAND:
+            # Trial tiles stay in the buffers until the next core reset
+            if trial_held:
+                raise ValueError("a command after a trial needs a core reset first")
+            written.append(step.first)
+            write_command(step.first)
+        elif step.opcode in (STEP_WAIT_LOAD, STEP_WAIT_DRAIN):
+            complete_through(step.first)
+        elif step.opcode == STEP_CLEAR:
+            quiet(step)
+            register.clear()
+        elif step.opcode in (STEP_EXPECT, STEP_WRITE_ERROR_TILE, STEP_IDLE):
+            quiet(step)
+        elif step.opcode == STEP_CORE_RESET:
+            # A load cut by the reset never completes
+            if step.first != NO_COMMAND and pending and pending != [step.first]:
+                raise ValueError(f"core reset with the faulty loads of {pending} open")
+            core_reset()
+        elif step.opcode == STEP_CFG_RESET:
+            # The named load completes after the reset has ended
+            if [index for index in pending if index != step.first]:
+                raise ValueError(f"cfg reset with the faulty loads of {pending} open")
+            register.cfg_reset()
+        elif step.opcode in (STEP_TRIAL, STEP_CALIBRATE, STEP_COLLIDE):
+            quiet(step)
+            core_reset()
+            trial_held = True
+            trial = [index for index in (step.first, step.second) if index != NO_COMMAND]
+            if step.opcode == STEP_CALIBRATE:
+                # Each round is an error from clear and a clear
+                if register.fabric_error or not faults[step.first]:
+                    raise ValueError("calibration needs FABRIC_ERROR clear and a faulty tile")
+                register.error(commands[step.first])
+                register.clear()
+            elif step.opcode == STEP_TRIAL:
+                for index in trial:
+                    written.append(index)
+                    write_command(index)
+                complete_through(trial[-1])
+            else:
+                # Clear one cfg cycle before, in, or one cycle after the event
+                offset = step.second - 256 if step.second > 127 else step.second
+                result.second = step.second
+                if not faults[step.first]:
+                    raise ValueError("a collision needs a faulty tile")
+                if offset < 0:
+                    register.clear()
+                result.fabric_error = register.fabric_error
+                result.error_tile = register.value()
+                if offset == 0:
+                    register.error(commands[step.first], with_clear=True)
+                else:
+                    register.error(commands[step.first])
+                if offset > 0:
+                    register.clear()
+                results.append(result)
+                continue
+        if step.opcode in (STEP_EXPECT, STEP_WRITE_ERROR_TILE, STEP_CORE_RESET, STEP_CFG_RESET):
+            result.fabric_error = register.fabric_error
+            result.error_tile = register.value()
+        results.append(result)
+    return results

@@ -268,6 +268,67 @@ def test_reuse_and_reload():
 
 
 # ============================================================================
+# Fabric error registers
+# ============================================================================
+
+def test_error_tile_register():
+    frame = dict(luma_base=0, chroma_base=0x40000, pitch=512)
+    first, second, third = [Command(tile_x=x, tile_y=5, **frame) for x in (2, 3, 4)]
+    register = model.ErrorTile()
+    assert register.value() == 0
+
+    # First error names its tile, later ones set MULTIPLE only
+    register.error(first)
+    assert (register.fabric_error, register.value()) == (True, 0x0502)
+    register.error(second)
+    register.error(third)
+    assert register.value() == 0x1_0502
+
+    # A clear keeps the tile and clears MULTIPLE, an error meeting a clear wins
+    register.clear()
+    assert (register.fabric_error, register.value()) == (False, 0x0502)
+    register.error(second)
+    register.error(third)
+    register.error(first, with_clear=True)
+    assert (register.fabric_error, register.value()) == (True, 0x0502)
+
+    # A core reset keeps the register, a cfg reset clears it
+    register.error(third)
+    register.core_reset()
+    assert register.value() == 0x1_0502
+    register.cfg_reset()
+    assert (register.fabric_error, register.value()) == (False, 0)
+
+
+def test_error_script_events():
+    frame = dict(luma_base=0, chroma_base=0x40000, pitch=512)
+    commands = [Command(tile_x=x, tile_y=1, **frame) for x in range(4)] + [Command(tile_x=2, tile_y=1, **frame)]
+    faults = [0x0002, 0, 0x5F03, 0x0002, 0x5F03]
+    step = model.Step
+    steps = [step(model.STEP_COMMAND, 0), step(model.STEP_COMMAND, 1), step(model.STEP_WAIT_DRAIN, 1),
+             step(model.STEP_EXPECT), step(model.STEP_CLEAR), step(model.STEP_EXPECT),
+             step(model.STEP_COMMAND, 2), step(model.STEP_WAIT_DRAIN, 2), step(model.STEP_EXPECT),
+             step(model.STEP_COMMAND, 4), step(model.STEP_WAIT_DRAIN, 4), step(model.STEP_EXPECT),
+             step(model.STEP_COMMAND, 3), step(model.STEP_CORE_RESET, 3, 40), step(model.STEP_EXPECT),
+             step(model.STEP_CLEAR), step(model.STEP_EXPECT)]
+    results = model.error_script(commands, faults, steps)
+    expected = [(result.fabric_error, result.error_tile) for result in results if result.opcode == model.STEP_EXPECT]
+
+    # Command 4 reuses the buffer of command 2 and loads nothing. The load
+    # of command 3 is cut by the core reset.
+    assert expected == [(True, 0x0100), (False, 0x0100), (True, 0x0102), (True, 0x0102), (True, 0x0102),
+                        (False, 0x0102)]
+
+    # Register steps while a faulty load may complete are refused
+    try:
+        model.error_script(commands, faults, [step(model.STEP_COMMAND, 0), step(model.STEP_EXPECT)])
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a read during a faulty load was accepted")
+
+
+# ============================================================================
 # Written cases
 # ============================================================================
 
@@ -313,6 +374,15 @@ def test_written_cases_match_model():
         results = model.run(memory, commands, quads)
         assert drain == [beat for result in results for beat in result.beats], name
         assert fields == [result.fields for result in results], name
+
+        # Register values expected by the steps of an error register case
+        script = os.path.join(directory, "script.hex")
+        if os.path.exists(script):
+            faults = [int(line, 16) for line in read_hex(os.path.join(directory, "faults.hex"))]
+            lines = [int(line, 16) for line in read_hex(script)]
+            steps = [model.Step(line >> 56, (line >> 48) & 0xFF, (line >> 40) & 0xFF) for line in lines]
+            written = [result.pack() for result in model.error_script(commands, faults, steps)]
+            assert written == lines, name
 
 
 def main() -> int:

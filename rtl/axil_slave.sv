@@ -31,6 +31,7 @@ module axil_slave (
   input  logic        core_idle,
   input  logic [1:0]  queue_count,
   input  logic        fabric_error_toggle,
+  input  logic [15:0] fabric_error_tile,
 
   // Tile command
   output logic        command_request,
@@ -46,13 +47,14 @@ module axil_slave (
   // Register map
   localparam logic [7:0]  ID_OFFSET          = 8'h00;
   localparam logic [7:0]  STATUS_OFFSET      = 8'h04;
+  localparam logic [7:0]  ERROR_TILE_OFFSET  = 8'h08;
   localparam logic [7:0]  LUMA_LOW_OFFSET    = 8'h10;
   localparam logic [7:0]  LUMA_HIGH_OFFSET   = 8'h14;
   localparam logic [7:0]  CHROMA_LOW_OFFSET  = 8'h18;
   localparam logic [7:0]  CHROMA_HIGH_OFFSET = 8'h1C;
   localparam logic [7:0]  PITCH_OFFSET       = 8'h20;
   localparam logic [7:0]  TILE_OFFSET        = 8'h24;
-  localparam logic [31:0] ID_VALUE           = 32'h5452_0100;
+  localparam logic [31:0] ID_VALUE           = 32'h5452_0101;
 
   localparam logic [1:0]  RESPONSE_OKAY      = 2'b00;
   localparam logic [1:0]  RESPONSE_SLVERR    = 2'b10;
@@ -74,6 +76,8 @@ module axil_slave (
   logic [15:0] tile_register;
   logic        fabric_error;
   logic        fabric_error_seen;
+  logic [15:0] error_tile_register;
+  logic        error_multiple;
 
   // Write channel state
   logic        address_held;
@@ -306,6 +310,29 @@ module axil_slave (
       fabric_error <= 1'b0;
   end
 
+  // Error tile
+  // The core holds the tile from its toggle edge until the next erroneous
+  // load completes, so it is taken in the event cycle on a related-clock
+  // path without a synchroniser.
+  logic error_tile_write;
+
+  assign error_tile_write = fabric_error_event && (!fabric_error || fabric_error_clear);
+
+  always_ff @(posedge clock) begin
+    if (logic_reset) begin
+      error_tile_register <= '0;
+      error_multiple      <= 1'b0;
+    end
+    else if (error_tile_write) begin
+      error_tile_register <= fabric_error_tile;
+      error_multiple      <= 1'b0;
+    end
+    else if (fabric_error_event)
+      error_multiple <= 1'b1;
+    else if (fabric_error_clear)
+      error_multiple <= 1'b0;
+  end
+
   // ==========================================================================
   // Read channel
   // ==========================================================================
@@ -327,6 +354,7 @@ module axil_slave (
     case (axil_araddr)
       ID_OFFSET:          read_value = ID_VALUE;
       STATUS_OFFSET:      read_value = status_value;
+      ERROR_TILE_OFFSET:  read_value = {15'b0, error_multiple, error_tile_register};
       LUMA_LOW_OFFSET:    read_value = {luma_base[31:6], 6'b0};
       LUMA_HIGH_OFFSET:   read_value = {24'b0, luma_base[39:32]};
       CHROMA_LOW_OFFSET:  read_value = {chroma_base[31:6], 6'b0};

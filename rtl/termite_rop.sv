@@ -91,6 +91,7 @@ module termite_rop
   logic        core_idle;
   logic [1:0]  queue_count;
   logic        fabric_error_toggle;
+  logic [15:0] fabric_error_tile;
   logic        command_request;
   logic        command_acknowledge;
   logic        command_accepted;
@@ -124,6 +125,7 @@ module termite_rop
     .core_idle           (core_idle),
     .queue_count         (queue_count),
     .fabric_error_toggle (fabric_error_toggle),
+    .fabric_error_tile   (fabric_error_tile),
     .cfg_logic_reset     (cfg_logic_reset),
     .command_request     (command_request),
     .command_acknowledge (command_acknowledge),
@@ -236,6 +238,8 @@ module termite_rop
   logic [39:6] load_luma_address;
   logic [39:6] load_chroma_address;
   logic [15:6] load_pitch;
+  logic [7:0]  load_tile_x;
+  logic [7:0]  load_tile_y;
   logic        load_done;
   logic [1:0]  drain_owed;
   logic        drain_start;
@@ -270,6 +274,8 @@ module termite_rop
     .load_luma_address     (load_luma_address),
     .load_chroma_address   (load_chroma_address),
     .load_pitch            (load_pitch),
+    .load_tile_x           (load_tile_x),
+    .load_tile_y           (load_tile_y),
     .load_done             (load_done),
     .drain_owed            (drain_owed),
     .drain_start           (drain_start),
@@ -325,6 +331,8 @@ module termite_rop
     .load_luma_address     (load_luma_address),
     .load_chroma_address   (load_chroma_address),
     .load_pitch            (load_pitch),
+    .load_tile_x           (load_tile_x),
+    .load_tile_y           (load_tile_y),
     .load_done             (load_done),
     .drain_owed            (drain_owed),
     .drain_start           (drain_start),
@@ -345,7 +353,8 @@ module termite_rop
     .luma_even_data        (luma_even_data),
     .luma_odd_data         (luma_odd_data),
     .chroma_data           (chroma_data),
-    .fabric_error_toggle   (fabric_error_toggle)
+    .fabric_error_toggle   (fabric_error_toggle),
+    .fabric_error_tile     (fabric_error_tile)
   );
 
   // Tile buffer

@@ -30,6 +30,7 @@ module termite_rop_cfg (
   input  logic        core_idle,
   input  logic [1:0]  queue_count,
   input  logic        fabric_error_toggle,
+  input  logic [15:0] fabric_error_tile,
 
   // Tile command
   output logic        cfg_logic_reset,
@@ -77,6 +78,7 @@ module termite_rop_cfg (
     .core_idle           (core_idle),
     .queue_count         (queue_count),
     .fabric_error_toggle (fabric_error_toggle),
+    .fabric_error_tile   (fabric_error_tile),
     .command_request     (command_request),
     .command_acknowledge (command_acknowledge),
     .command_accepted    (command_accepted),

@@ -34,6 +34,8 @@ module tile_control
   output logic [ADDR_WIDTH-1:6]       load_luma_address,
   output logic [ADDR_WIDTH-1:6]       load_chroma_address,
   output logic [PITCH_HIGH:6]         load_pitch,
+  output logic [TILE_POS_WIDTH-1:0]   load_tile_x,
+  output logic [TILE_POS_WIDTH-1:0]   load_tile_y,
   input  logic                        load_done,
   output logic [1:0]                  drain_owed,
 
@@ -213,6 +215,14 @@ module tile_control
   assign load_luma_address   = identity_luma[load_target];
   assign load_chroma_address = identity_chroma[load_target];
   assign load_pitch          = identity_pitch[load_target];
+
+  // A load starts while its own slot is open, and another open slot then
+  // names the other buffer. The current slot is open whenever any slot is.
+  logic load_slot;
+
+  assign load_slot   = (slot_buffer[current_slot] == load_target) ? current_slot : !current_slot;
+  assign load_tile_x = slot_tile_x[load_slot];
+  assign load_tile_y = slot_tile_y[load_slot];
 
   for (genvar b = 0; b < 2; b++) begin : owed
     assign drain_owed[b] = (state[b] == FLUSHING) || (state[b] == DRAINING);

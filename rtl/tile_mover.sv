@@ -41,6 +41,8 @@ module tile_mover
   input  logic [ADDR_WIDTH-1:6]                 load_luma_address,
   input  logic [ADDR_WIDTH-1:6]                 load_chroma_address,
   input  logic [PITCH_HIGH:6]                   load_pitch,
+  input  logic [TILE_POS_WIDTH-1:0]             load_tile_x,
+  input  logic [TILE_POS_WIDTH-1:0]             load_tile_y,
   output logic                                  load_done,
   input  logic [1:0]                            drain_owed,
   input  logic                                  drain_start,
@@ -64,7 +66,8 @@ module tile_mover
   input  logic [SRAM_DATA_WIDTH-1:0]            luma_odd_data [2],
   input  logic [SRAM_DATA_WIDTH-1:0]            chroma_data [2],
 
-  output logic                                  fabric_error_toggle
+  output logic                                  fabric_error_toggle,
+  output logic [2*TILE_POS_WIDTH-1:0]           fabric_error_tile
 );
 
   localparam int ROWS_PER_TILE  = 48;
@@ -404,6 +407,30 @@ module tile_mover
   always_ff @(posedge clock) begin
     if (load_start) begin
       load_buffer <= load_target;
+    end
+  end
+
+  // Error tile
+  // The loading tile is kept from the load start, because the next load can
+  // start in the cycle after this one completes. The error tile is written
+  // with the toggle, and the cfg side takes it when it sees the toggle move.
+  logic [TILE_POS_WIDTH-1:0] loading_tile_x;
+  logic [TILE_POS_WIDTH-1:0] loading_tile_y;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      loading_tile_x    <= '0;
+      loading_tile_y    <= '0;
+      fabric_error_tile <= '0;
+    end
+    else begin
+      if (load_start) begin
+        loading_tile_x <= load_tile_x;
+        loading_tile_y <= load_tile_y;
+      end
+      if (load_complete && load_error) begin
+        fabric_error_tile <= {loading_tile_y, loading_tile_x};
+      end
     end
   end
 

@@ -17,6 +17,7 @@ module fabric_model (
 
   localparam int MEMORY_WORDS = 65536;
   localparam int MAX_PENDING  = 4096;
+  localparam int MAX_FAULTS   = 64;
 
   // Settings, written by the testbench
   int unsigned latency_min     = 1;
@@ -32,9 +33,16 @@ module fabric_model (
 
   logic [255:0] memory [MEMORY_WORDS];
 
+  // Chosen beats answered with an error, by request address and beat
+  logic [39:0] fault_address  [MAX_FAULTS];
+  logic        fault_beat     [MAX_FAULTS];
+  logic [1:0]  fault_response [MAX_FAULTS];
+  int          fault_count = 0;
+
   // Outstanding requests, in order
   logic [39:0] pending_address [MAX_PENDING];
   longint      pending_due     [MAX_PENDING];
+  logic [3:0]  pending_fault   [MAX_PENDING];
   int          pending_head    = 0;
   int          pending_tail    = 0;
   int          beat_index      = 0;
@@ -84,6 +92,33 @@ module fabric_model (
     return ((beat_number / error_period) % 2 == 0) ? 2'b10 : 2'b11;
   endfunction
 
+  task automatic add_fault(input logic [39:0] address, input int beat, input logic [1:0] response);
+    if (fault_count < MAX_FAULTS) begin
+      fault_address[fault_count]  = address;
+      fault_beat[fault_count]     = beat[0];
+      fault_response[fault_count] = response;
+      fault_count = fault_count + 1;
+    end
+  endtask
+
+  // Responses of both beats of a request, beat 1 in bits 3:2
+  function automatic logic [3:0] faults_of(input logic [39:0] address);
+    logic [3:0] responses;
+    responses = '0;
+    for (int index = 0; index < fault_count; index++) begin
+      if (fault_address[index] == address) begin
+        responses[2*fault_beat[index] +: 2] = fault_response[index];
+      end
+    end
+    return responses;
+  endfunction
+
+  function automatic logic [1:0] response_of(input int request, input int beat, input int unsigned beat_number);
+    logic [1:0] chosen;
+    chosen = pending_fault[request % MAX_PENDING][2*beat +: 2];
+    return (chosen != 2'b00) ? chosen : response_for(beat_number);
+  endfunction
+
   always @(posedge clock) begin
     int unsigned served;
     int unsigned latency;
@@ -124,6 +159,7 @@ module fabric_model (
         end
         pending_address[pending_tail % MAX_PENDING] = araddr;
         pending_due[pending_tail % MAX_PENDING]     = cycle + longint'(latency) - 1;
+        pending_fault[pending_tail % MAX_PENDING]   = faults_of(araddr);
         pending_tail = pending_tail + 1;
       end
 
@@ -137,7 +173,7 @@ module fabric_model (
                    && chance(rvalid_percent)) begin
         rvalid <= 1'b1;
         rdata  <= read_word(pending_address[pending_head % MAX_PENDING], beat_index);
-        rresp  <= response_for(served);
+        rresp  <= response_of(pending_head, beat_index, served);
         rlast  <= beat_index == 1;
       end else begin
         rvalid <= 1'b0;
