@@ -7,7 +7,7 @@ CONFIG   := signoff/termite_rop.toml
 BUILD    := build
 SIGNOFF  := signoff run $(CONFIG)
 
-.PHONY: all ci check-function model signoff signoff-eco handoff handoff-1.0 clean
+.PHONY: all ci check-function model signoff handoff clean
 
 all: synth gds handoff
 
@@ -15,7 +15,7 @@ include flow/synth.mk
 include flow/pnr.mk
 include model/murphi/model.mk
 include scripts/checks.mk
-include eco/error_tile/eco.mk
+include eco/eco.mk
 
 # Function checks on the RTL
 check-function:
@@ -26,12 +26,10 @@ check-function:
 # ------------------------------------------------------------------------------
 
 # From a clean checkout: every stage to GDS, then the command and the own
-# checks on the routed database of release 1.0, then the error tile ECO on
-# that database, and the command and the own checks on its result. Every
-# part runs, and any part failing fails the target.
+# checks on the routed database. Every part runs, and any part failing
+# fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
 SIGNOFF_OUT     := $(BUILD)/signoff/termite_rop
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/termite_rop_1_1
 SIGNOFF_FLAGS   ?=
 
 signoff: synth views-rebuilt gds $(RESULTS_DIR)/termite_rop.power.toml
@@ -42,26 +40,17 @@ signoff: synth views-rebuilt gds $(RESULTS_DIR)/termite_rop.power.toml
 	  CHECK_SPEF_SS=$(RESULTS_DIR)/final.spef CHECK_SPEF_FF=$(RESULTS_DIR)/final.spef || status=1; \
 	exit $$status
 
-signoff-eco: eco-gds eco-frozen eco-picture
-	@status=0; \
-	$(ECO_SIGNOFF) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_DB=$(ECO_DIR)/final.odb CHECK_OUT=$(BUILD)/checks_1_1 \
-	  CHECK_RTL=$(ECO_SOURCE)/rtl \
-	  CHECK_SPEF_SS=$(ECO_DIR)/final.spef CHECK_SPEF_FF=$(ECO_DIR)/final.spef || status=1; \
-	exit $$status
-
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
 # GDS, abstract LEF, netlist, SPEF, a stand-alone SDC for each mode and
 # corner, the timing models at SS and FF and the SRAM views, all from one
-# routed database. The SDCs are then timed against the project SDC and the
-# LEF is held to the outline and pin plan. Release 1.1 is written from the
-# ECO's database into build/handoff, and release 1.0 from its own into
-# build/handoff_1_0, and the two abstracts must be equal.
+# routed database. The SDCs are then timed against the project SDC, the LEF
+# is held to the outline and pin plan, and the abstract must equal the
+# released one that chip integration holds (flow/handoff/released.lef).
 HANDOFF         := $(BUILD)/handoff
-HANDOFF_1_0     := $(BUILD)/handoff_1_0
+RELEASED_LEF    := flow/handoff/released.lef
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := ss ff
 
@@ -91,12 +80,9 @@ define handoff_views
 	$(PYTHON) scripts/check_lef.py $(2)/termite_rop.lef $(DRAIN_PIN_ORDER)
 endef
 
-handoff-1.0: gds
-	$(call handoff_views,$(RESULTS_DIR),$(HANDOFF_1_0))
-
-handoff: handoff-1.0 eco-gds
-	$(call handoff_views,$(ECO_DIR),$(HANDOFF))
-	$(PYTHON) scripts/compare_lef.py $(HANDOFF_1_0)/termite_rop.lef $(HANDOFF)/termite_rop.lef
+handoff: gds
+	$(call handoff_views,$(RESULTS_DIR),$(HANDOFF))
+	$(PYTHON) scripts/compare_lef.py $(RELEASED_LEF) $(HANDOFF)/termite_rop.lef
 
 clean:
 	rm -rf $(BUILD)/*

@@ -19,9 +19,10 @@ valid/ready link afterwards. Software opens tiles by writing tile commands
 over AXI4-Lite.
 
 The block is hardened flat on ASAP7 as one level, ``termite_rop``. This
-datasheet describes release 1.1, which adds the ERROR_TILE register to
-release 1.0 and is built as an ECO on the routed database of release 1.0
-(section 15).
+datasheet describes the function of release 1.1, which adds the ERROR_TILE
+register to release 1.0 and was built as an ECO on the routed database of
+release 1.0 (section 15), and release 1.2, a new implementation of that
+function with lower power (section 16).
 
 The main figures are given in the following table.
 
@@ -811,12 +812,16 @@ Specification, section 5.3, and its logic in sections 9.2 and 11.1.
 ID takes a new value, given in the following table with the release it
 identifies.
 
-=======  ===============
-Release  ID
-=======  ===============
-1.0      32'h5452_0100
-1.1      32'h5452_0101
-=======  ===============
+=======  ===============  ===================================================
+Release  ID               Reason
+=======  ===============  ===================================================
+1.0      32'h5452_0100    first release
+1.1      32'h5452_0101    ERROR_TILE added, so the programming model changed
+1.2      32'h5452_0101    same as release 1.1: the register map and every
+                          visible behaviour are unchanged (section 16), and
+                          ID names the programming model, not the
+                          implementation
+=======  ===============  ===================================================
 
 Nothing else changes. The ports, pins, pin order, outline and abstract LEF
 are those of release 1.0, and so are every other register, the rates and
@@ -876,3 +881,17 @@ The ECO has its own sign-off configuration. It keeps the limits of release
 trees to the 1.0 database. The hand-off views of release 1.1 are written
 from the ECO's routed database, and the abstract LEF equals that of release
 1.0.
+
+16. Release 1.2
+===============
+
+Release 1.2 is a new implementation of release 1.1's function, built in the
+project's flow from synthesis to GDS rather than as an ECO, to lower the
+power of the workload. Its function is release 1.1's cycle for cycle: the
+same registers, ID value (section 15.1), rates, latencies, ports, pins, pin
+order, outline and abstract LEF. The RTL of release 1.1, which was a patch
+in that release, is part of the sources. What changes is inside the block:
+clock gating of register banks and the clock tree, given in the
+Termite-ROP Integration Notes with the timing models and power that chip
+integration uses.
+

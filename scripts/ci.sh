@@ -39,9 +39,6 @@ function_branch() {
   step documents bash -c 'for file in doc/*.rst runs/*.rst tests/cases/README.rst; do python3 -m docutils --halt=2 "$file" /dev/null || exit 1; done'
   step signoff_function signoff run signoff/termite_rop.toml --only lock,design,bench,coverage,mutants \
        --out build/signoff/ci_function -j 4
-  step eco_source make eco-source
-  step signoff_function_1_1 signoff run signoff/termite_rop_1_1.toml --only lock,design,bench,coverage,mutants \
-       --out build/signoff/ci_function_1_1 -j 4
   step load_capture_proof tests/formal/run_load_capture.sh
   step load_capture_proof_fails_on_bad_input tests/formal/load_capture_fault.sh
   step index_reset_proof tests/formal/run_index_reset.sh

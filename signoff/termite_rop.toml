@@ -7,6 +7,18 @@ design  = "design.json"
 
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# ------------------------------------------------------------------------------
+# Goals of the project
+# ------------------------------------------------------------------------------
+
+# Release 1.2 takes the workload's power at TT to at most 39.0 mW, 10% below
+# release 1.1's 43.3 mW (run r27), with the six SRAMs' assumed 21.0 mW
+# unchanged, so the standard cells must give up about 4.3 mW of their
+# 22.2 mW (datasheet section 16).
+[[goal]]
+figure = "power_mw"
+max    = 39.0
+
 # The flow's results folder; -D results=FOLDER judges another build
 [vars]
 results = "build/termite_rop"

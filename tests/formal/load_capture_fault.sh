@@ -12,7 +12,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 
-rtl=${1:-build/eco/error_tile/source/rtl}
+rtl=${1:-rtl}
 out=build/formal/load_capture_fault
 
 # Broken copy

@@ -10,7 +10,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/../.."
 
-rtl=${1:-build/eco/error_tile/source/rtl}
+rtl=${1:-rtl}
 out=${2:-build/formal/load_capture}
 
 fail() {

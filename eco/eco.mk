@@ -1,23 +1,41 @@
 # ==============================================================================
-# eco.mk    Release 1.1 error tile ECO on the release 1.0 database
+# eco.mk    Functional ECO on a routed release database
 # ==============================================================================
 
-ECO_DIR     ?= $(BUILD)/eco/error_tile
+# An ECO copies the release sources, applies its patches to the copy,
+# synthesises it with the release settings and patches the difference into
+# the routed release database (eco/eco.tcl), which is then repaired in
+# rounds and routed incrementally. Release 1.1 was built this way on the
+# release 1.0 database; its patches and sign-off configuration are in the
+# release 1.1 commit. A new ECO names itself and its patches:
+#
+#   make eco-gds ECO_NAME=NAME ECO_PATCHES='eco/NAME/rtl.patch ...'
+#   make signoff-eco ECO_NAME=NAME ECO_CONFIG=signoff/NAME.toml
+#
+# The targets stop with a message while no ECO is named.
+
+ECO_NAME    ?=
+ECO_PATCHES ?=
+ECO_CONFIG  ?=
+ECO_DIR     ?= $(BUILD)/eco/$(ECO_NAME)
 ECO_SOURCE  := $(ECO_DIR)/source
-ECO_PATCHES := eco/error_tile/rtl.patch eco/error_tile/model.patch eco/error_tile/tb.patch
-ECO_CONFIG  := signoff/termite_rop_1_1.toml
-ECO_SIGNOFF := signoff run $(ECO_CONFIG)
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco_$(ECO_NAME)
+
+eco-named:
+	@if [ -z '$(ECO_NAME)' ] || [ -z '$(ECO_PATCHES)' ]; then \
+	  echo "eco: name the ECO and its patches (ECO_NAME=..., ECO_PATCHES=...)"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Patched sources
 # ------------------------------------------------------------------------------
 
 # The release sources are copied and patched, so rtl/, tb/ and model/ keep
-# building release 1.0. The copy is made again when a patch or a release
+# building the release. The copy is made again when a patch or a release
 # source changes.
 ECO_COPIED = rtl tb model constraints views flow/config.mk design.json
 
-$(ECO_DIR)/source.stamp: FORCE
+$(ECO_DIR)/source.stamp: FORCE | eco-named
 	@mkdir -p $(ECO_DIR)
 	@hash=$$( { find $(ECO_COPIED) -type f | sort | xargs sha256sum; sha256sum $(ECO_PATCHES); } | sha256sum ); \
 	if [ "$$(cat $@ 2>/dev/null)" != "$$hash" ]; then \
@@ -53,12 +71,12 @@ eco-synth: $(ECO_DIR)/1_synth.stamp
 # Patch, repair and route on the routed release database
 # ------------------------------------------------------------------------------
 
-$(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/1_synth.stamp $(SYNTH_STAMP) eco/error_tile/netlist_patch.py
-	$(PYTHON) eco/error_tile/netlist_patch.py $(SYNTH_NETLIST) $(ECO_NETLIST) \
+$(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/1_synth.stamp $(SYNTH_STAMP) eco/netlist_patch.py
+	$(PYTHON) eco/netlist_patch.py $(SYNTH_NETLIST) $(ECO_NETLIST) \
 	  $(PLATFORM_DIR)/lib/NLDM $(ECO_DIR)/patch
 
 ECO_ROUTE_INPUTS = $(ECO_DIR)/patch/patch.tcl $(RESULTS_DIR)/final.stamp $(SDC_FILE) $(STAGE_SCRIPTS) \
-                   eco/error_tile/eco.tcl eco/error_tile/apply.tcl
+                   eco/eco.tcl eco/apply.tcl
 
 $(ECO_DIR)/6_eco.stamp: $(ECO_DIR)/patch/patch.tcl $(RESULTS_DIR)/final.stamp FORCE
 	$(call write_stamp,$(ECO_ROUTE_INPUTS),$(STAGE_SETTINGS))
@@ -66,9 +84,9 @@ $(ECO_DIR)/6_eco.stamp: $(ECO_DIR)/patch/patch.tcl $(RESULTS_DIR)/final.stamp FO
 $(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.stamp $(RESULTS_DIR)/final.odb
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	ECO_DIR=$(ECO_DIR) \
-	$(OPENROAD_RUN) -log $(ECO_DIR)/logs/7_eco.log eco/error_tile/eco.tcl
+	$(OPENROAD_RUN) -log $(ECO_DIR)/logs/7_eco.log eco/eco.tcl
 
-# Fill, final database, DEF, netlist and extraction, as for release 1.0
+# Fill, final database, DEF, netlist and extraction, as for the release
 $(ECO_DIR)/final.odb: $(ECO_DIR)/6_eco.odb
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(ECO_DIR) \
 	$(OPENROAD_RUN) -log $(ECO_DIR)/logs/final.log flow/scripts/finish.tcl
@@ -89,20 +107,31 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb
 	  -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py
 
-.PHONY: eco-source eco-synth eco-route eco-gds
+.PHONY: eco-named eco-source eco-synth eco-route eco-gds
 eco-route: $(ECO_DIR)/6_eco.odb
 eco-gds: $(ECO_DIR)/final.gds
 
 # The frozen table's exceptions, from the patch record
-$(ECO_DIR)/termite_rop_1_1.frozen.toml: $(ECO_DIR)/6_eco.odb eco/error_tile/frozen.py
-	$(PYTHON) eco/error_tile/frozen.py $(ECO_DIR)/reports/7_1_patch.txt $(RESULTS_DIR)/final.odb $@
+$(ECO_DIR)/$(ECO_NAME).frozen.toml: $(ECO_DIR)/6_eco.odb eco/frozen.py
+	$(PYTHON) eco/frozen.py $(ECO_DIR)/reports/7_1_patch.txt $(RESULTS_DIR)/final.odb $@
 
 .PHONY: eco-frozen
-eco-frozen: $(ECO_DIR)/termite_rop_1_1.frozen.toml
+eco-frozen: $(ECO_DIR)/$(ECO_NAME).frozen.toml
 
 # Placement picture with the ECO's cells marked
-$(ECO_DIR)/final_eco_cells.png: $(ECO_DIR)/final.odb eco/error_tile/picture.py
-	$(PYTHON) eco/error_tile/picture.py $(ECO_DIR)/final.def $(ECO_DIR)/new_cells.txt $@
+$(ECO_DIR)/final_eco_cells.png: $(ECO_DIR)/final.odb eco/picture.py
+	$(PYTHON) eco/picture.py $(ECO_DIR)/final.def $(ECO_DIR)/new_cells.txt $@
 
 .PHONY: eco-picture
 eco-picture: $(ECO_DIR)/final_eco_cells.png
+
+# The ECO's sign-off and the own checks on its database
+.PHONY: signoff-eco
+signoff-eco: eco-gds eco-frozen eco-picture
+	@if [ -z '$(ECO_CONFIG)' ]; then echo "eco: name the sign-off configuration (ECO_CONFIG=...)"; exit 1; fi
+	@status=0; \
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_DB=$(ECO_DIR)/final.odb CHECK_OUT=$(BUILD)/checks_$(ECO_NAME) \
+	  CHECK_RTL=$(ECO_SOURCE)/rtl \
+	  CHECK_SPEF_SS=$(ECO_DIR)/final.spef CHECK_SPEF_FF=$(ECO_DIR)/final.spef || status=1; \
+	exit $$status

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl    Error tile patch, repair rounds and incremental routing
+# eco.tcl    Netlist patch, repair rounds and incremental routing
 # ============================================================================
 
 set script_dir  flow/scripts
@@ -440,7 +440,7 @@ foreach entry $fill {
 }
 set fill_removed [dict create]
 global_route -start_incremental
-source eco/error_tile/apply.tcl
+source eco/apply.tcl
 foreach name $removed_names {
   dict unset release $name
 }

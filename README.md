@@ -19,48 +19,38 @@ layout (run r17, commit 3bd738d) is `runs/r17_final.png`.
 
 ## Status
 
-Release 1.1 is commit 7ecafe2, tagged `v1.1`. It adds the read-only
-ERROR_TILE register (offset 0x08) and a new ID value, and changes nothing
-at the pins. The change is a functional ECO on the routed database of
-release 1.0: the RTL, testbench and model changes are patches in
-`eco/error_tile/`, applied to a copy under `build/`, so `rtl/`, `tb/`,
-`model/` and the flow scripts are those of release 1.0 and `make` still
-rebuilds it. `make signoff` rebuilds release 1.0 and signs it off
-(`signoff/termite_rop.toml`), then runs the ECO (`eco/error_tile/eco.mk`)
-on that database and signs off the result with its own configuration
-(`signoff/termite_rop_1_1.toml`), and runs the project's own checks on both
-databases.
+Main is release 1.2 under way: a new implementation of release 1.1's
+function, cycle for cycle, that takes the workload's power at TT from
+43.3 mW to at most 39.0 mW with the same pins, pin order, outline and
+abstract LEF (datasheet section 16). Release 1.1's RTL, testbench and model
+changes, which were patches applied to a copy in release 1.1, are now part
+of `rtl/`, `tb/` and `model/`; the testbench and its cases are the locked
+release 1.1 bench, so the workload that gives the power activity cannot
+change. ID stays 32'h5452_0101 (datasheet, section 15.1). `make signoff`
+builds this mainline from synthesis to GDS and signs it off
+(`signoff/termite_rop.toml`); the ECO of release 1.1 is no longer part of
+the mainline build, and its generic machinery (`eco/`) stays for the next
+functional ECO. The sign-off configuration carries the goal `power_mw` at
+most 39.0, which stands in `signoff/pending` until release 1.2 meets it.
 
-Release 1.1 is signed off. The release run r27 cloned commit 7ecafe2
-beside the locked limits and ran `make signoff SIGNOFF_FLAGS=--record`
-with an empty build folder at 8 threads (7,789 s). It rebuilt release 1.0
-and gave **SIGNOFF PASS** for `termite_rop` (29 passed), applied the ECO
-and gave **SIGNOFF PASS** for `termite_rop_1_1` (30 passed), and every own
-check passed on both databases, scan shift through all eight chains with
-the new flops included. In the same clone `make handoff` wrote and checked
-both releases' views with the two abstracts equal, every own check's fault
-case was caught, and `signoff run --release` passed for both
-configurations (30 and 31 passed, the record included)
-(`runs/r24_release_1_1.rst`). The ECO of r27 gave the same netlist and
-the same record as run r25, the ECO of commit 42bafd6 on run r20's
-database. Commits after 7ecafe2 add run records, documents and the index
-reset proof (`tests/formal/`, run by CI). Of the files that `make
-signoff` or `make handoff` reads they change only `runs/signoff.csv`,
-which gains the `termite_rop_1_1` rows, as r27's `--record` wrote them.
+Done for release 1.2 so far: the fold (function sign-off of the folded RTL
+passes lock, design, bench, coverage and mutants, run below). Open: the
+baseline measurement, clock gating in the RTL, the planned clock tree, the
+margins, sign-off, hand-off and release (see "Closed and open").
 
-Release 1.0 is the commit tagged `v1.0`. `make signoff` from a fresh clone
-of commit 3bd738d, with an empty build folder and OpenROAD at 8 threads
-(run r17), rebuilt every stage from synthesis to GDS and gave **SIGNOFF
-PASS** from `signoff run signoff/termite_rop.toml` (no `--only`, both
-modes at SS, TT and FF), and every one of the project's own checks passed.
-`signoff/pending` is empty. Commits after 3bd738d up to the release change
-only documents and run records. Run r18 repeated the whole build, sign-off
-and hand-off in a fresh clone of the release commit and passed too
-(`runs/r18_release.rst`). The RTL was frozen at commit 0a2c022 and
-changed once more at commit d5a72ab, for the reasons in
-`runs/r14_write_word.rst`. The outline is frozen at 198.720 x 124.200 um
-with the notch from (119.232, 62.100), derived in section 13.8 of the
-datasheet.
+## Releases
+
+| Release | Commit | Tag | How to rebuild |
+|---|---|---|---|
+| 1.0 | d607615 | `v1.0` | clone, check out the tag, `make signoff`, then `make handoff` |
+| 1.1 | 7ecafe2 | `v1.1` | clone, check out the tag, `make signoff` (rebuilds 1.0, applies the ECO), then `make handoff` |
+
+A clone of main may not carry the tags; the commits are on main. Each
+release was signed off with the locked limits of its time. The lock now
+also holds release 1.1's testbench and cases, which differ from the
+`tb/` of both release commits (release 1.1's bench was a patch there), so
+`signoff lock` fails on a checkout of either tag; their own sign-off runs
+(r18 and r27) passed it against the lock of their time.
 
 ## Targets and measured results
 
@@ -99,13 +89,14 @@ figures that sign-off does not print (`runs/r24_release_1_1.rst`).
 
 ## Hand-off views
 
-`make handoff` writes every view of release 1.1 into `build/handoff/` from
-the ECO's routed database and every view of release 1.0 into
-`build/handoff_1_0/` from its own, checks each of them, and compares the
-two abstracts (`scripts/compare_lef.py`), which must be equal. On run r17
-the release 1.0 views took 194 s after `make signoff`. Sections 9, 11 and
-12 of the integration notes (`doc/integration.rst`) describe them and give
-their figures.
+`make handoff` writes every view into `build/handoff/` from the routed
+database, checks each of them, and compares the abstract with the released
+one (`scripts/compare_lef.py` against `flow/handoff/released.lef`), which
+must be equal. At the release 1.1 commit it wrote release 1.1's views from
+the ECO's database and release 1.0's into `build/handoff_1_0/`, and
+compared the two. On run r17 the release 1.0 views took 194 s after `make
+signoff`. Sections 9, 11 and 12 of the integration notes
+(`doc/integration.rst`) describe them and give their figures.
 
 | View | Files | Check |
 |---|---|---|
@@ -131,7 +122,7 @@ LVT in place, moved none and rerouted 1,537 nets. Setup at SS rose from
 aim of +5 ps. `runs/r25_eco_cells.png` marks the ECO's cells on the
 placement: the slave's register at the west edge, the mover's error
 register in the middle, and the hold delay cells beside the drain word
-flops between the SRAMs. `make handoff` writes the release 1.1 views into
+flops between the SRAMs. At commit 7ecafe2, `make handoff` writes the release 1.1 views into
 `build/handoff` and release 1.0's into `build/handoff_1_0`, and
 `scripts/compare_lef.py` finds the two abstracts equal
 (`tests/faults/lef_compare_fault.sh` shows it failing on a moved pin).
@@ -155,6 +146,10 @@ margins below are passes, not misses.
 ## Closed and open
 
 Closed:
+- The fold of release 1.1 into the mainline: `signoff lock` passes, and
+  `signoff run --only lock,design,bench,coverage,mutants` on the folded RTL
+  passed 5 of 5 (commit 2df3cc0; survivors 16, 90 and 105 as for release
+  1.1, see below).
 - Release 1.1's release run r27 from a clean clone of 7ecafe2: SIGNOFF
   PASS for both configurations from `make signoff`, every own check on
   both databases, `make handoff` with both abstracts equal, every fault
@@ -193,6 +188,12 @@ Closed:
   flow's `scan_en` multicycle, timed for real by sign-off's shift mode.
 
 Open, and weaknesses:
+- Release 1.2 (datasheet section 16): the power goal of 39.0 mW
+  (`signoff/pending`), the baseline measurement, clock gating in the RTL
+  and its review, the planned clock tree, the +5 ps margins, sign-off,
+  hand-off and the release. `flow/handoff/released.lef`, the released
+  abstract that `make handoff` compares with, is not in the repository
+  yet, so `make handoff` on main fails at that comparison.
 - The ECO's router stops with `DRT-1231` on scan inputs of the mover's
   drain word next to new cells (`drain_word[214]` and `drain_word[127]`
   on r21 to r27). The stage catches each stop and routes again, but every
@@ -239,8 +240,9 @@ The design is flat, so no script for flat timing across a hierarchy is needed.
 | `views/` | generated SRAM abstract (LEF, Liberty at SS/TT/FF, behavioural model) |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
-| `signoff/` | sign-off configurations of both releases, locked limits and the pending list |
-| `eco/error_tile/` | release 1.1 patches, the ECO's design file, netlist comparison, ECO stage and its make rules |
+| `signoff/` | sign-off configuration, locked limits, power feed points and the pending list |
+| `eco/` | functional ECO machinery: netlist comparison, patch into a routed database, repair rounds, incremental routing, frozen table and make rules (release 1.1's patches are in its commit) |
+| `scripts/power/` | register bank load duty from a workload trace, power breakdown by unit and class |
 | `doc/` | specification, interface, integration notes, review record, protocol models |
 | `runs/` | run table, run records, report excerpts and layout pictures |
 | `scripts/` | view generator, floorplan check, CI driver |
@@ -260,9 +262,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's unit checks, a document check, `signoff run --only
-lock,design,bench,coverage,mutants` for release 1.0 and again for release
-1.1 on the patched copy (`make eco-source`), the load-capture proof of
-release 1.1 (`tests/formal/run_load_capture.sh`) and the index reset proof
+lock,design,bench,coverage,mutants`, the load-capture proof
+(`tests/formal/run_load_capture.sh`) and the index reset proof
 (`tests/formal/run_index_reset.sh`), each with its fault case, the
 testbench at LANES 2 and 3, the SRAM
 read check of every bench run with its failure on a bad wrapper, the
@@ -272,19 +273,18 @@ matches nothing, an illegal macro or an unconnected supply), the floorplan and
 scan check with its failure on a bad database, the constraint check with its
 failure on an unbounded reset, the fan-out and Vt check, a scan shift
 simulation through every chain, and `signoff run --early` on the placed
-database. CI passed its 22 steps in 369 s in a fresh clone of commit 19a0586
-with the release 1.1 steps and both proofs. It
+database (20 steps). CI passed its 22 steps in 369 s in a fresh clone of
+commit 19a0586, before the fold removed the two steps of the patched copy. It
 places without timing-driven iterations to stay near 20 minutes;
 the run records use timing-driven placement (`make -f flow/pnr.mk place`).
 
 Other targets: `make` (every stage to GDS and the hand-off views),
 `make signoff` (every stage from a clean checkout, then the whole `signoff
-run` and the project's own checks on the routed database of release 1.0,
-then the ECO of release 1.1 and the same on its database; the release 1.0
-part took 49 minutes on 8 threads for run r20 and the whole command
-130 minutes for the release run r27, and `SIGNOFF_FLAGS=--record`
-renews `runs/signoff.csv`), `make handoff` (release 1.1 views into
-`build/handoff`, release 1.0 views into `build/handoff_1_0`, and the two
-abstracts compared), `make synth`, `make own-checks`,
+run` and the project's own checks on the routed database; 49 minutes on 8
+threads for run r20, and `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`), `make handoff` (the views into `build/handoff`, each
+checked, and the abstract compared with the released one in
+`flow/handoff/released.lef`), `make synth`, `make own-checks`,
 `make model` (the Murphi models, outside CI), `make views`,
-`make power-sources`.
+`make power-sources`, and the ECO targets of `eco/eco.mk`, which need an
+ECO's name, patches and configuration.
