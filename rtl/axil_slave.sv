@@ -6,6 +6,7 @@ module axil_slave (
   input  logic        clock,
   input  logic        port_reset,
   input  logic        logic_reset,
+  input  logic        scan_enable,
 
   // AXI4-Lite
   input  logic        axil_awvalid,
@@ -189,8 +190,18 @@ module axil_slave (
   assign chroma_high_merged = merge_bytes({24'b0, chroma_base[39:32]}, write_data, write_strobe);
   assign pitch_merged       = merge_bytes({16'b0, pitch, 6'b0}, write_data, write_strobe);
 
-  // Address and pitch registers
-  always_ff @(posedge clock) begin
+  // Address and pitch registers, clocked only by a reset or a register
+  // write: the reset opens the gate, so they clear as before
+  logic base_clock;
+
+  clock_gate base_gate (
+    .clock       (clock),
+    .enable      (logic_reset || write_execute),
+    .test_enable (scan_enable),
+    .gated_clock (base_clock)
+  );
+
+  always_ff @(posedge base_clock) begin
     if (logic_reset) begin
       luma_base   <= '0;
       chroma_base <= '0;
@@ -246,10 +257,22 @@ module axil_slave (
       command_waiting <= 1'b1;
     else if (command_finish)
       command_waiting <= 1'b0;
+  end
 
+  // TILE, clocked only by a reset or an accepted command
+  logic tile_clock;
+
+  clock_gate tile_gate (
+    .clock       (clock),
+    .enable      (logic_reset || (command_finish && command_okay)),
+    .test_enable (scan_enable),
+    .gated_clock (tile_clock)
+  );
+
+  always_ff @(posedge tile_clock) begin
     if (logic_reset)
       tile_register <= '0;
-    else if (command_finish && command_okay)
+    else
       tile_register <= write_data[15:0];
   end
 
@@ -318,13 +341,28 @@ module axil_slave (
 
   assign error_tile_write = fabric_error_event && (!fabric_error || fabric_error_clear);
 
+  // The tile fields, clocked only by a reset or a write of the register
+  logic error_tile_clock;
+
+  clock_gate error_tile_gate (
+    .clock       (clock),
+    .enable      (logic_reset || error_tile_write),
+    .test_enable (scan_enable),
+    .gated_clock (error_tile_clock)
+  );
+
+  always_ff @(posedge error_tile_clock) begin
+    if (logic_reset)
+      error_tile_register <= '0;
+    else
+      error_tile_register <= fabric_error_tile;
+  end
+
   always_ff @(posedge clock) begin
     if (logic_reset) begin
-      error_tile_register <= '0;
       error_multiple      <= 1'b0;
     end
     else if (error_tile_write) begin
-      error_tile_register <= fabric_error_tile;
       error_multiple      <= 1'b0;
     end
     else if (fabric_error_event)

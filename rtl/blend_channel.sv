@@ -3,7 +3,10 @@
 // ============================================================================
 
 module blend_channel (
-  input  logic       clock,
+  // Stage clocks of cycles 4, 5 and 6, from the lane's gates
+  input  logic       select_clock,
+  input  logic       product_clock,
+  input  logic       result_clock,
 
   // Cycle 4
   input  logic [9:0] alpha,
@@ -61,7 +64,7 @@ module blend_channel (
   // They are kept because synthesis would merge them with the other
   // channels' copies.
   (* keep *)
-  always_ff @(posedge clock) begin
+  always_ff @(posedge select_clock) begin
     digit_one      <= digit_one_next;
     digit_two      <= digit_two_next;
     digit_negative <= digit_negative_next;
@@ -70,7 +73,7 @@ module blend_channel (
     covered_select <= covered;
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge select_clock) begin
     source_value <= source;
   end
 
@@ -122,7 +125,7 @@ module blend_channel (
   logic [WIDTH-1:0] product_carry;
   logic             product_covered;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge product_clock) begin
     product_sum     <= sum;
     product_carry   <= carry;
     product_covered <= covered_select;
@@ -142,7 +145,7 @@ module blend_channel (
   );
 
   // Uncovered pixels leave as zero, ready for the quad's colour sums
-  always_ff @(posedge clock) begin
+  always_ff @(posedge result_clock) begin
     result <= product_covered ? total[WIDTH-1:10] : 10'd0;
   end
 

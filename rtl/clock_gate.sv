@@ -9,6 +9,9 @@ module clock_gate (
   output logic gated_clock
 );
 
+  // Kept, so that flat synthesis does not merge the gates of banks that
+  // share an enable: each gate stands at the root of its own bank's tree
+  (* keep *)
   ICGx1_ASAP7_75t_R gate (
     .CLK  (clock),
     .ENA  (enable),

@@ -5,9 +5,15 @@
 module destination_converter
   import termite_rop_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  // Stage registers clocked through gates that open for a valid quad
+  parameter bit GATED = 1'b1
 ) (
   input  logic                   clock,
+  input  logic                   scan_enable,
+
+  // Valid of a quad that reads the destination, in cycles 3 and 4
+  input  logic [1:0]             stage_enable,
 
   // Cycle 3
   input  logic [LANES-1:0][9:0]  luma,
@@ -50,6 +56,35 @@ module destination_converter
                             + LUMA_NEGATIVE + BLUE_NEGATIVE;
 
   // ==========================================================================
+  // Stage clocks
+  // ==========================================================================
+
+  // The registers of a cycle take the quad in that cycle when it is valid
+  // and reads the destination, and hold otherwise. An opaque quad blends
+  // onto zero, so its destination colour is never used.
+  logic term_clock;
+  logic colour_clock;
+  if (GATED) begin : gated
+    clock_gate term_gate (
+      .clock       (clock),
+      .enable      (stage_enable[0]),
+      .test_enable (scan_enable),
+      .gated_clock (term_clock)
+    );
+
+    clock_gate colour_gate (
+      .clock       (clock),
+      .enable      (stage_enable[1]),
+      .test_enable (scan_enable),
+      .gated_clock (colour_clock)
+    );
+  end
+  else begin : free
+    assign term_clock = clock;
+    assign colour_clock = clock;
+  end
+
+  // ==========================================================================
   // Cycle 3
   // ==========================================================================
 
@@ -83,7 +118,7 @@ module destination_converter
       .sum      (total)
     );
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge term_clock) begin
       luma_term[lane] <= total;
     end
   end
@@ -152,7 +187,7 @@ module destination_converter
   logic [2:0][WIDTH-1:0] chroma_sum;
   logic [2:0][WIDTH-1:0] chroma_carry;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge term_clock) begin
     chroma_sum   <= {blue_sum, green_sum, red_sum};
     chroma_carry <= {blue_carry, green_carry, red_carry};
   end
@@ -189,7 +224,7 @@ module destination_converter
                    : |total[WIDTH-2:22] ? 10'd1023
                    : total[21:12];
 
-      always_ff @(posedge clock) begin
+      always_ff @(posedge colour_clock) begin
         colour[lane][10 * channel +: 10] <= value;
       end
     end

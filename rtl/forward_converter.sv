@@ -5,9 +5,15 @@
 module forward_converter
   import termite_rop_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  // Stage registers clocked through gates that open for a valid quad
+  parameter bit GATED = 1'b1
 ) (
   input  logic                   clock,
+  input  logic                   scan_enable,
+
+  // Valid of the quad in cycles 7 and 8
+  input  logic [1:0]             stage_enable,
 
   // Cycle 7, blue green red, zero for uncovered pixels
   input  logic [LANES-1:0][29:0] colour,
@@ -66,6 +72,34 @@ module forward_converter
                          + (1 << 7) + (1 << 5) + (1 << 2) + (1 << 0);
 
   // ==========================================================================
+  // Stage clocks
+  // ==========================================================================
+
+  // The registers of a cycle take the quad in that cycle when it is valid,
+  // and hold otherwise. The values of an empty cycle are never written.
+  logic sum_clock;
+  logic round_clock;
+  if (GATED) begin : gated
+    clock_gate sum_gate (
+      .clock       (clock),
+      .enable      (stage_enable[0]),
+      .test_enable (scan_enable),
+      .gated_clock (sum_clock)
+    );
+
+    clock_gate round_gate (
+      .clock       (clock),
+      .enable      (stage_enable[1]),
+      .test_enable (scan_enable),
+      .gated_clock (round_clock)
+    );
+  end
+  else begin : free
+    assign sum_clock = clock;
+    assign round_clock = clock;
+  end
+
+  // ==========================================================================
   // Cycle 7
   // ==========================================================================
 
@@ -108,7 +142,7 @@ module forward_converter
       .carry (carry)
     );
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge sum_clock) begin
       luma_sum[lane]   <= sum;
       luma_carry[lane] <= carry;
     end
@@ -159,7 +193,7 @@ module forward_converter
   assign colour_sum = {cb_blue_sum, cb_green_sum, cb_red_sum};
 
   (* keep *)
-  always_ff @(posedge clock) begin
+  always_ff @(posedge sum_clock) begin
     {cb_blue_sum, cb_green_sum, cb_red_sum} <= colour_total;
     {cr_blue_sum, cr_green_sum, cr_red_sum} <= colour_total;
   end
@@ -171,12 +205,12 @@ module forward_converter
   logic [9:0] cr_site;
 
   (* keep *)
-  always_ff @(posedge clock) begin
+  always_ff @(posedge sum_clock) begin
     cb_uncovered <= uncovered;
     cr_uncovered <= uncovered;
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge sum_clock) begin
     cb_site <= cb_stored;
     cr_site <= cr_stored;
   end
@@ -196,7 +230,7 @@ module forward_converter
       .sum      (total)
     );
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge round_clock) begin
       luma[lane] <= total[LUMA_WIDTH-1:12];
     end
   end
@@ -274,7 +308,7 @@ module forward_converter
   logic [CHROMA_WIDTH-1:0] cr_sum;
   logic [CHROMA_WIDTH-1:0] cr_carry;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge round_clock) begin
     cb_sum   <= cb_tree_sum;
     cb_carry <= cb_tree_carry;
     cr_sum   <= cr_tree_sum;

@@ -42,7 +42,11 @@ module hazard_tracker #(
   output logic             flush_done,
   output logic             flush_buffer,
 
-  output logic             busy
+  output logic             busy,
+
+  // Valid of the quad in each cycle from 2 to the write stage, for the
+  // clock gates of the pipeline's stage registers
+  output logic [9 + (4 + LANES - 1) / LANES:2] stage_valid
 );
 
   // A quad spends one cycle per beat in the lane units, so its write comes
@@ -203,5 +207,7 @@ module hazard_tracker #(
   end
 
   assign busy = |entry_valid;
+
+  assign stage_valid = entry_valid;
 
 endmodule

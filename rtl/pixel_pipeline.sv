@@ -83,6 +83,7 @@ module pixel_pipeline #(
   logic [3:0]       hazard_y;
   logic             hazard_last;
   logic             issue;
+  logic             hazard_loaded;
   logic             input_empty;
 
   quad_input_stage input_stage (
@@ -102,6 +103,7 @@ module pixel_pipeline #(
     .hazard_y         (hazard_y),
     .hazard_last      (hazard_last),
     .issue            (issue),
+    .hazard_loaded    (hazard_loaded),
     .empty            (input_empty)
   );
 
@@ -110,6 +112,7 @@ module pixel_pipeline #(
   // ==========================================================================
 
   logic       read_valid;
+  logic [9 + (4 + LANES - 1) / LANES:2] stage_valid;
   logic [5:0] forward_write;
   logic [5:0] forward_copy;
   logic       tracker_busy;
@@ -141,7 +144,8 @@ module pixel_pipeline #(
     .chroma_write_mask    (chroma_write_mask),
     .flush_done           (flush_done),
     .flush_buffer         (flush_buffer),
-    .busy                 (tracker_busy)
+    .busy                 (tracker_busy),
+    .stage_valid          (stage_valid)
   );
 
   assign pipeline_empty = skid_empty && input_empty && !tracker_busy;
@@ -182,6 +186,7 @@ module pixel_pipeline #(
     .hazard_high      (hazard_x[0]),
     .session_buffer   (session_buffer),
     .read_valid       (read_valid),
+    .hazard_loaded    (hazard_loaded),
     .luma_even_data   (luma_even_words),
     .luma_odd_data    (luma_odd_words),
     .chroma_data      (chroma_words),
@@ -198,6 +203,11 @@ module pixel_pipeline #(
     .quad_merged      (fetched_merged),
     .quad_uncovered   (fetched_uncovered)
   );
+
+  localparam bit STAGE_GATES = LANES == 4;
+
+  logic [10:3] stage_enable;
+  logic [4:3]  destination_enable;
 
   // ==========================================================================
   // Lanes, cycle 3
@@ -234,8 +244,28 @@ module pixel_pipeline #(
   logic [LANES-1:0]       source_covered;
   logic                   source_merged;
 
-  pipeline_delay #(.WIDTH(41 * LANES + 1), .DEPTH(1)) source_delay (
-    .clock     (clock),
+  // ==========================================================================
+  // Stage clock enables
+  // ==========================================================================
+
+  // At four lanes each quad spends one cycle in each stage, and the
+  // tracker's valid of the quad in cycle n opens the gates of the registers
+  // that take it at the end of cycle n. The destination path opens only
+  // for a quad that reads. With fewer lanes a quad spends a cycle per beat
+  // in the lane units and the stage registers run on the free clock.
+  if (STAGE_GATES) begin : quad_valids
+    assign stage_enable       = stage_valid[10:3];
+    assign destination_enable = {stage_valid[4] && source_merged, stage_valid[3] && fetched_merged};
+  end
+  else begin : free_valids
+    assign stage_enable       = '1;
+    assign destination_enable = '1;
+  end
+
+  pipeline_delay #(.WIDTH(41 * LANES + 1), .DEPTH(1), .GATED(STAGE_GATES)) source_delay (
+    .clock        (clock),
+    .scan_enable  (scan_enable),
+    .stage_enable (stage_enable[3]),
     .in_value  ({fetched_merged, lane_covered, lane_alpha, lane_colour}),
     .out_value ({source_merged, source_covered, source_alpha, source_colour})
   );
@@ -245,8 +275,10 @@ module pixel_pipeline #(
   logic [9:0] convert_cb;
   logic [9:0] convert_cr;
 
-  pipeline_delay #(.WIDTH(23), .DEPTH(4)) convert_delay (
-    .clock     (clock),
+  pipeline_delay #(.WIDTH(23), .DEPTH(4), .GATED(STAGE_GATES)) convert_delay (
+    .clock        (clock),
+    .scan_enable  (scan_enable),
+    .stage_enable (stage_enable[6:3]),
     .in_value  ({beat_first, fetched_uncovered, fetched_cb, fetched_cr}),
     .out_value ({convert_first, convert_uncovered, convert_cb, convert_cr})
   );
@@ -256,7 +288,9 @@ module pixel_pipeline #(
   logic write_beat_last;
 
   pipeline_delay #(.WIDTH(3), .DEPTH(6)) beat_delay (
-    .clock     (clock),
+    .clock        (clock),
+    .scan_enable  (scan_enable),
+    .stage_enable ('1),
     .in_value  ({beat_valid, beat_first, beat_last}),
     .out_value ({write_beat_valid, write_beat_first, write_beat_last})
   );
@@ -267,8 +301,10 @@ module pixel_pipeline #(
 
   logic [LANES-1:0][29:0] destination_colour;
 
-  destination_converter #(.LANES(LANES)) destination (
-    .clock  (clock),
+  destination_converter #(.LANES(LANES), .GATED(STAGE_GATES)) destination (
+    .clock        (clock),
+    .scan_enable  (scan_enable),
+    .stage_enable (destination_enable),
     .luma   (lane_luma),
     .cb     (fetched_cb),
     .cr     (fetched_cr),
@@ -282,8 +318,10 @@ module pixel_pipeline #(
   logic [LANES-1:0][29:0] blended_colour;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : blend_lanes
-    blend_lane blend (
-      .clock       (clock),
+    blend_lane #(.GATED(STAGE_GATES)) blend (
+      .clock        (clock),
+      .scan_enable  (scan_enable),
+      .stage_enable (stage_enable[6:4]),
       .alpha       (source_alpha[lane]),
       .merged      (source_merged),
       .covered     (source_covered[lane]),
@@ -301,8 +339,10 @@ module pixel_pipeline #(
   logic [9:0]            converted_cb;
   logic [9:0]            converted_cr;
 
-  forward_converter #(.LANES(LANES)) forward (
-    .clock      (clock),
+  forward_converter #(.LANES(LANES), .GATED(STAGE_GATES)) forward (
+    .clock        (clock),
+    .scan_enable  (scan_enable),
+    .stage_enable (stage_enable[8:7]),
     .colour     (blended_colour),
     .beat_first (convert_first),
     .uncovered  (convert_uncovered),
@@ -317,8 +357,10 @@ module pixel_pipeline #(
   // Write, cycle 10
   // ==========================================================================
 
-  write_stage #(.LANES(LANES)) write (
+  write_stage #(.LANES(LANES), .GATED(STAGE_GATES)) write (
     .clock                (clock),
+    .scan_enable          (scan_enable),
+    .stage_enable         (stage_enable[10:9]),
     .beat_valid           (write_beat_valid),
     .beat_first           (write_beat_first),
     .beat_last            (write_beat_last),

@@ -23,6 +23,7 @@ module quad_input_stage (
   output logic [3:0]       hazard_y,
   output logic             hazard_last,
   input  logic             issue,
+  output logic             hazard_loaded,
 
   output logic             empty
 );
@@ -124,6 +125,17 @@ module quad_input_stage (
     hazard_x         <= input_data[167:164];
     hazard_y         <= input_data[171:168];
     hazard_last      <= input_data[172];
+  end
+
+  // High in the cycle after the hazard stage took a quad, the only cycles
+  // in which the next stage's copy of it can differ from the stage
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      hazard_loaded <= 1'b0;
+    end
+    else begin
+      hazard_loaded <= hazard_load && input_valid;
+    end
   end
 
   assign empty = !input_valid && !hazard_valid;

@@ -19,6 +19,7 @@ module read_stage #(
 
   // Cycle 2
   input  logic                 read_valid,
+  input  logic                 hazard_loaded,
   input  logic [1:0][63:0]     luma_even_data,
   input  logic [1:0][63:0]     luma_odd_data,
   input  logic [1:0][63:0]     chroma_data,
@@ -50,7 +51,20 @@ module read_stage #(
   logic             merged;
   logic [1:0]       uncovered;
 
-  always_ff @(posedge clock) begin
+  // The quad in cycle 1 is registered in the cycle after the hazard stage
+  // took it. The hazard stage holds its quad until the next one arrives,
+  // so in the other cycles these registers would only take the values they
+  // already hold.
+  logic hazard_clock;
+
+  clock_gate hazard_gate (
+    .clock       (clock),
+    .enable      (hazard_loaded),
+    .test_enable (scan_enable),
+    .gated_clock (hazard_clock)
+  );
+
+  always_ff @(posedge hazard_clock) begin
     colour    <= hazard_colour;
     alpha     <= hazard_alpha;
     covered   <= hazard_covered;
@@ -130,24 +144,40 @@ module read_stage #(
 
   // With fewer lanes the register holds the quad for all its beats, so its
   // clock is gated by the issued quad
+  // The quad's fields are registered when it leaves cycle 2. The read data
+  // feed only the destination path, which an opaque quad leaves unused
+  // (blend_channel takes a zero destination), so at four lanes they are
+  // registered only for a quad that reads. With fewer lanes every register
+  // takes the quad whenever it is read, as the lanes take it beat by beat.
   logic register_clock;
+  logic read_clock;
 
-  if (BEATS == 1) begin : every_cycle
-    assign register_clock = clock;
-  end
-  else begin : held
-    clock_gate gate (
+  clock_gate gate (
+    .clock       (clock),
+    .enable      (read_valid),
+    .test_enable (scan_enable),
+    .gated_clock (register_clock)
+  );
+
+  if (BEATS == 1) begin : merged_reads
+    clock_gate read_gate (
       .clock       (clock),
-      .enable      (read_valid),
+      .enable      (read_valid && merged),
       .test_enable (scan_enable),
-      .gated_clock (register_clock)
+      .gated_clock (read_clock)
     );
+  end
+  else begin : every_read
+    assign read_clock = register_clock;
+  end
+
+  always_ff @(posedge read_clock) begin
+    quad_luma <= read_lanes[3:0];
+    quad_cb   <= read_lanes[4];
+    quad_cr   <= read_lanes[5];
   end
 
   always_ff @(posedge register_clock) begin
-    quad_luma      <= read_lanes[3:0];
-    quad_cb        <= read_lanes[4];
-    quad_cr        <= read_lanes[5];
     quad_colour    <= colour;
     quad_alpha     <= alpha;
     quad_covered   <= covered;

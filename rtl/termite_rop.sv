@@ -104,6 +104,7 @@ module termite_rop
   termite_rop_cfg configuration (
     .cfg_clk             (cfg_clk),
     .cfg_rst_n           (cfg_rst_n),
+    .scan_enable         (scan_en),
     .axil_awvalid        (axil_awvalid),
     .axil_awready        (axil_awready),
     .axil_awaddr         (axil_awaddr),
@@ -149,6 +150,7 @@ module termite_rop
   tile_queue queue (
     .clock               (core_clk),
     .logic_reset         (core_logic_reset),
+    .scan_enable         (scan_en),
     .cfg_logic_reset     (cfg_logic_reset),
     .command_request     (command_request),
     .command_acknowledge (command_acknowledge),
@@ -255,6 +257,7 @@ module termite_rop
   tile_control control (
     .clock                 (core_clk),
     .reset                 (core_logic_reset),
+    .scan_enable           (scan_en),
     .head_valid            (head_valid),
     .head_tile_x           (head_tile_x),
     .head_tile_y           (head_tile_y),

@@ -5,6 +5,7 @@
 module termite_rop_cfg (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  input  logic        scan_enable,
 
   // AXI4-Lite
   input  logic        axil_awvalid,
@@ -57,6 +58,7 @@ module termite_rop_cfg (
     .clock               (cfg_clk),
     .port_reset          (cfg_port_reset),
     .logic_reset         (cfg_logic_reset),
+    .scan_enable         (scan_enable),
     .axil_awvalid        (axil_awvalid),
     .axil_awready        (axil_awready),
     .axil_awaddr         (axil_awaddr),

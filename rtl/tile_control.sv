@@ -7,6 +7,7 @@ module tile_control
 (
   input  logic                        clock,
   input  logic                        reset,
+  input  logic                        scan_enable,
 
   // Tile queue head
   input  logic                        head_valid,
@@ -310,19 +311,33 @@ module tile_control
     end
   end
 
-  // Fields without reset
-  always_ff @(posedge clock) begin
-    if (head_pop) begin
-      slot_buffer[write_slot] <= assigned_buffer;
-      slot_tile_x[write_slot] <= head_tile_x;
-      slot_tile_y[write_slot] <= head_tile_y;
-    end
+  // Fields without reset. The slots and identities are written only when
+  // the queue head is taken, so they are clocked only then; the data
+  // enables inside pick the slot and buffer.
+  logic head_clock;
+
+  clock_gate head_gate (
+    .clock       (clock),
+    .enable      (head_pop),
+    .test_enable (scan_enable),
+    .gated_clock (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    slot_buffer[write_slot] <= assigned_buffer;
+    slot_tile_x[write_slot] <= head_tile_x;
+    slot_tile_y[write_slot] <= head_tile_y;
     for (int b = 0; b < 2; b++) begin
       if (assign_load[b]) begin
         identity_luma[b]   <= head_luma_addr;
         identity_chroma[b] <= head_chroma_addr;
         identity_pitch[b]  <= head_pitch;
       end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int b = 0; b < 2; b++) begin
 
       // The open session's fields are copied every rendering cycle, so they
       // are in place at the close without using the late close strobe.

@@ -165,10 +165,17 @@ module tile_mover
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (request_take) begin
-      spare_row <= next_row;
-    end
+  logic spare_clock;
+
+  clock_gate spare_gate (
+    .clock       (clock),
+    .enable      (request_take),
+    .test_enable (scan_enable),
+    .gated_clock (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_row <= next_row;
   end
 
   assign fab_araddr = {request_row, 6'b0};
@@ -177,7 +184,16 @@ module tile_mover
   // Rows go luma 2k, luma 2k+1, chroma k. Each kind's next address is added
   // a cycle ahead, so fab_arready only selects it. A kind recurs no sooner
   // than three requests later, when its sum is ready.
-  always_ff @(posedge clock) begin
+  logic row_clock;
+
+  clock_gate row_gate (
+    .clock       (clock),
+    .enable      (load_start || request_take),
+    .test_enable (scan_enable),
+    .gated_clock (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
     if (load_start) begin
       even_row_address   <= load_luma_address;
       odd_row_address    <= load_luma_address + {{(ADDR_WIDTH - PITCH_HIGH - 1){1'b0}}, load_pitch};
@@ -193,7 +209,28 @@ module tile_mover
     end
   end
 
+  // The sums change only in the cycle after a row address or the pitch
+  // changed, so their registers are clocked only then
+  logic rows_moved;
+  logic ahead_clock;
+
   always_ff @(posedge clock) begin
+    if (reset) begin
+      rows_moved <= 1'b1;
+    end
+    else begin
+      rows_moved <= load_start || request_take;
+    end
+  end
+
+  clock_gate ahead_gate (
+    .clock       (clock),
+    .enable      (rows_moved),
+    .test_enable (scan_enable),
+    .gated_clock (ahead_clock)
+  );
+
+  always_ff @(posedge ahead_clock) begin
     even_row_ahead   <= even_row_address + (row_pitch << 1);
     odd_row_ahead    <= odd_row_address + (row_pitch << 1);
     chroma_row_ahead <= chroma_row_address + row_pitch;
@@ -316,8 +353,22 @@ module tile_mover
     assign load_write[s] = load_active && (load_words[s] != 4'd0) && write_allowed;
     assign write_beat    = load_written[s][2] ? load_beat[s][1] : load_beat[s][0];
 
+    // The address and data are taken only with a write, as the SRAM reads
+    // them only with its write enable
+    logic write_clock;
+
+    clock_gate write_gate (
+      .clock       (clock),
+      .enable      (load_write[s]),
+      .test_enable (scan_enable),
+      .gated_clock (write_clock)
+    );
+
     always_ff @(posedge clock) begin
-      mover_write_enable[s]  <= load_write[s];
+      mover_write_enable[s] <= load_write[s];
+    end
+
+    always_ff @(posedge write_clock) begin
       mover_write_address[s] <= load_written[s][SRAM_ADDR_WIDTH-1:0];
       mover_write_data[s]    <= write_beat[64*load_written[s][1:0] +: 64];
     end
@@ -615,15 +666,22 @@ module tile_mover
   end
 
   // Tile fields, held for the whole tile
-  always_ff @(posedge clock) begin
-    if (drain_start) begin
-      drain_buffer      <= drain_source;
-      drain_tile_x      <= closed_tile_x;
-      drain_tile_y      <= closed_tile_y;
-      drain_luma_addr   <= closed_luma_address;
-      drain_chroma_addr <= closed_chroma_address;
-      drain_pitch       <= closed_pitch;
-    end
+  logic tile_clock;
+
+  clock_gate tile_gate (
+    .clock       (clock),
+    .enable      (drain_start),
+    .test_enable (scan_enable),
+    .gated_clock (tile_clock)
+  );
+
+  always_ff @(posedge tile_clock) begin
+    drain_buffer      <= drain_source;
+    drain_tile_x      <= closed_tile_x;
+    drain_tile_y      <= closed_tile_y;
+    drain_luma_addr   <= closed_luma_address;
+    drain_chroma_addr <= closed_chroma_address;
+    drain_pitch       <= closed_pitch;
   end
 
 endmodule

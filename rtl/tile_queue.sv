@@ -5,6 +5,7 @@
 module tile_queue (
   input  logic        clock,
   input  logic        logic_reset,
+  input  logic        scan_enable,
   input  logic        cfg_logic_reset,
 
   // Tile command from the cfg domain
@@ -109,7 +110,18 @@ module tile_queue (
   assign luma_high_sum   = compute_luma[39:29] + {10'b0, luma_carry};
   assign chroma_high_sum = compute_chroma[39:29] + {10'b0, chroma_carry};
 
-  always_ff @(posedge clock) begin
+  // The calculation's registers change only on a reset, a push or while
+  // the calculation runs, and are clocked only then
+  logic compute_clock;
+
+  clock_gate compute_gate (
+    .clock       (clock),
+    .enable      (logic_reset || push || compute_busy),
+    .test_enable (scan_enable),
+    .gated_clock (compute_clock)
+  );
+
+  always_ff @(posedge compute_clock) begin
     if (logic_reset) begin
       compute_busy   <= 1'b0;
       compute_step   <= '0;
@@ -187,25 +199,48 @@ module tile_queue (
     end
   end
 
-  // Addresses are written once, when the calculation ends
-  always_ff @(posedge clock) begin
-    if (logic_reset) begin
-      entry_tile_x      <= '0;
-      entry_tile_y      <= '0;
-      entry_luma_addr   <= '0;
-      entry_chroma_addr <= '0;
-      entry_pitch       <= '0;
-    end
-    else begin
-      if (push) begin
-        entry_tile_x[write_pointer] <= command_tile_x;
-        entry_tile_y[write_pointer] <= command_tile_y;
-        entry_pitch[write_pointer]  <= command_pitch;
-      end
+  // Each entry's fields are clocked only when they are written: the
+  // command's fields at the push and the addresses when the calculation
+  // ends. A reset opens both gates, so the entries clear as before.
+  for (genvar entry = 0; entry < 2; entry++) begin : entry_fields
+    logic field_clock;
+    logic address_clock;
 
-      if (compute_finish) begin
-        entry_luma_addr[compute_slot]   <= {luma_high_sum, compute_luma[28:6]};
-        entry_chroma_addr[compute_slot] <= {chroma_high_sum, compute_chroma[28:6]};
+    clock_gate field_gate (
+      .clock       (clock),
+      .enable      (logic_reset || (push && (write_pointer == 1'(entry)))),
+      .test_enable (scan_enable),
+      .gated_clock (field_clock)
+    );
+
+    clock_gate address_gate (
+      .clock       (clock),
+      .enable      (logic_reset || (compute_finish && (compute_slot == 1'(entry)))),
+      .test_enable (scan_enable),
+      .gated_clock (address_clock)
+    );
+
+    always_ff @(posedge field_clock) begin
+      if (logic_reset) begin
+        entry_tile_x[entry] <= '0;
+        entry_tile_y[entry] <= '0;
+        entry_pitch[entry]  <= '0;
+      end
+      else begin
+        entry_tile_x[entry] <= command_tile_x;
+        entry_tile_y[entry] <= command_tile_y;
+        entry_pitch[entry]  <= command_pitch;
+      end
+    end
+
+    always_ff @(posedge address_clock) begin
+      if (logic_reset) begin
+        entry_luma_addr[entry]   <= '0;
+        entry_chroma_addr[entry] <= '0;
+      end
+      else begin
+        entry_luma_addr[entry]   <= {luma_high_sum, compute_luma[28:6]};
+        entry_chroma_addr[entry] <= {chroma_high_sum, compute_chroma[28:6]};
       end
     end
   end

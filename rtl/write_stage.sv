@@ -3,9 +3,16 @@
 // ============================================================================
 
 module write_stage #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  // Write and copy registers clocked through gates that open for a valid
+  // quad
+  parameter bit GATED = 1'b1
 ) (
   input  logic                  clock,
+  input  logic                  scan_enable,
+
+  // Valid of the quad in cycle 9 and in the write stage, cycle 10
+  input  logic [1:0]            stage_enable,
 
   // Cycle 9
   input  logic                  beat_valid,
@@ -64,7 +71,34 @@ module write_stage #(
   // Write and copy registers
   // ==========================================================================
 
-  always_ff @(posedge clock) begin
+  // The write registers take the quad in cycle 9 when it is valid, and the
+  // copy takes the write stage's quad when it is valid. A forward names
+  // only a valid quad that writes, and the tile buffer is written only with
+  // the write enable, so the values of an empty cycle are never used.
+  logic write_clock;
+  logic copy_clock;
+
+  if (GATED) begin : gated
+    clock_gate write_gate (
+      .clock       (clock),
+      .enable      (stage_enable[0]),
+      .test_enable (scan_enable),
+      .gated_clock (write_clock)
+    );
+
+    clock_gate copy_gate (
+      .clock       (clock),
+      .enable      (stage_enable[1]),
+      .test_enable (scan_enable),
+      .gated_clock (copy_clock)
+    );
+  end
+  else begin : free
+    assign write_clock = clock;
+    assign copy_clock  = clock;
+  end
+
+  always_ff @(posedge write_clock) begin
     if (load) begin
       write_lanes <= {cr, cb, quad_luma};
     end
@@ -72,7 +106,7 @@ module write_stage #(
 
   // The copy is the write stage one cycle later, forwarded to a quad that
   // read the word on the edge that wrote it
-  always_ff @(posedge clock) begin
+  always_ff @(posedge copy_clock) begin
     copy_lanes <= write_lanes;
   end
 
