@@ -7,7 +7,7 @@ CONFIG   := signoff/termite_rop.toml
 BUILD    := build
 SIGNOFF  := signoff run $(CONFIG)
 
-.PHONY: all ci check-function model signoff handoff clean
+.PHONY: all ci check-function model signoff handoff power-tables clean
 
 all: synth gds handoff
 
@@ -83,6 +83,20 @@ endef
 handoff: gds
 	$(call handoff_views,$(RESULTS_DIR),$(HANDOFF))
 	$(PYTHON) scripts/compare_lef.py $(RELEASED_LEF) $(HANDOFF)/termite_rop.lef
+
+# ------------------------------------------------------------------------------
+# Power tables
+# ------------------------------------------------------------------------------
+
+# After make signoff: each bank's load duty in the power window, the
+# workload's power by unit and class, from sign-off's instance table
+POWER_OUT    := $(BUILD)/power
+POWER_WINDOW  = $$(python3 -c 'import json; f = json.load(open("$(SIGNOFF_OUT)/report.json"))["figures"]; print(f["bench_workload_start_ns"], f["bench_workload_end_ns"])')
+
+power-tables:
+	scripts/power/bank_duty.sh $(SYNTH_NETLIST) $(POWER_OUT)/duty rtl workload $(POWER_WINDOW)
+	$(PYTHON) scripts/power/power_breakdown.py $(SIGNOFF_OUT)/power/instances.tsv $(RESULTS_DIR)/final.v \
+	  $(PLATFORM_DIR) $(POWER_OUT)/power
 
 clean:
 	rm -rf $(BUILD)/*

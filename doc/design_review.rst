@@ -13,7 +13,7 @@ The architecture was reviewed against the requirements by working concrete
 cases through it: ordinary operation, limits and errors, mode changes, and
 the timing and area budgets. A second review of the plan added six cases
 (C1 to C6). The release 1.1 change was reviewed in the same way (section
-4). Each finding below gives the failing case, its severity, the fix or the
+4), and so were the plan and the RTL change of release 1.2 (section 5). Each finding below gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. A finding stays
 open until that test or run passes, and its status gives the commit and run
 in which it passed. The bench runs were judged by ``signoff run --only
@@ -240,3 +240,65 @@ with the later cases F1 to F9 and two ambiguities of the text (A1 and A2).
      - They are the registers whose next-state function differs between the release netlist and the patched netlist, found by comparing the two netlists.
      - Sign-off's equivalence check on the ECO's final netlist
      - closed: run r25, equivalence check passes
+
+5. Release 1.2 Review
+=====================
+
+The plan of release 1.2, which lowers the workload's power by clock gating
+in the RTL and a planned clock tree, was reviewed against the requirements
+before the change was designed. The findings P1 to P5 are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 18 9
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - high
+     - Every reset is synchronous. A bank of reset flops gated by its write strobe alone, such as the AXI4-Lite slave's base, pitch and tile registers, has its clock stopped while its reset is asserted, so the cfg_reset run, which reads them in the first cycle after the reset, reads old values. Gate simulation from random starts fails the same way.
+     - A gated bank that holds reset flops takes its enable ORed with its domain's synchronised reset. In commit 9a09b29 these are the slave's base, TILE and ERROR_TILE banks and the queue's calculation and entry banks.
+     - The locked reset runs and gate simulation from random starts on the release 1.2 netlist
+     - open: the bench's reset runs pass on the RTL of 9a09b29; gate simulation waits for run r30
+   * - P2
+     - high
+     - The hazard tracker is a shift table in which every entry moves in every cycle. Gated by ``issue``, it stops shifting when a merged quad stalls (sites s0 s1 s2 s3 s0), the first s0 never leaves and ``quad_ready`` stays low.
+     - The tracker stays ungated. Its stage valids only feed the enables of the pipeline's gates.
+     - The locked hazard and workload runs
+     - closed: both pass on the RTL of 9a09b29
+   * - P3
+     - medium
+     - Half of the flops are gated already, so gating the mover's buffers gains nothing, and a pipeline stage busy in 70% of the cycles saves at most 30% of its clock power.
+     - The gain of each candidate is estimated from its measured duty before any run of the gated RTL (``runs/r28_power_baseline.rst``, section 5). The mover's buffers are not candidates.
+     - The baseline measurement, and the breakdown of release 1.2 against it by unit and class
+     - open: the estimate gives 4.0 mW of clock power against 4.3 mW needed; the gated run is r30
+   * - P4
+     - medium
+     - The +5 ps margins of release 1.1 came from its ECO rounds. A new build in the release 1.0 flow gave +0.6 to +1.6 ps of setup and +2.7 to +2.8 ps of FF hold, and the baseline run r28 missed hold at FF by 1.2 ps.
+     - +5 ps of setup at SS and of hold at FF is a target of the flow, with repair at a setup margin and a scripted ECO round when either figure is short. No cell moves to a slower threshold for leakage.
+     - The release 1.2 sign-off run, against release 1.1
+     - open: the flow's margins are not changed yet
+   * - P5
+     - medium
+     - Port register skew is 41.7 of 46.9 ps. New gates and smaller leaves change the arrivals, and the SRAM clock pins hang on the nearest ungated BUFx12f leaf, which may be far away once the read registers are gated (70 to 74 ps of slew at SS on run r10).
+     - The gated subtrees are balanced against the port registers and SRAM clock pins, the SRAM clock pins get leaves of their own, port skew stays at or under 41.7 ps, and the integration notes give the new insertion delay.
+     - Sign-off's clock checks, and a record of port skew, SRAM clock pin slew and the SRAM-to-read-register skew
+     - open: the tree is not planned yet
+
+The RTL change of commit 9a09b29 was reviewed by one reviewer who got only
+the requirements, plan section 13 and the changed RTL. The reviewer
+worked resets, scan, stalls, forwarding from the write stage and its copy,
+opaque and merged quads, builds at 2 and 3 lanes, the gate enables and the
+bank sizes through the change, and showed no fault. Five points were left
+as not shown, because only a placed and routed build can settle them: the
+clock gating checks of the mover's write gate (the longest enable cone,
+through tile control's state and an 8-bit compare), of the large gated
+banks spread over the datapath, and of the cfg gates whose enables take
+core-domain terms; the read registers' setup path behind their new gate;
+and whether the gates reach the power goal. Run r30 is the first build
+that can show them.

@@ -309,3 +309,13 @@ tie cells spread.
      - 0
      - 7,563.5
      - r24_release_1_1.rst
+   * - r28
+     - 2df3cc0
+     - release 1.2 baseline, folded RTL in the release 1.0 flow, whole sign-off (fails hold by 1.2 ps and clock slew on two pins)
+     - +19.1
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 7,575.9
+     - r28_power_baseline.rst
