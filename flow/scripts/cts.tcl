@@ -98,6 +98,28 @@ clock_tree_synthesis \
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
 
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc centre_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+
 # Leaves are tree buffers that drive flops and lead back to the SRAM's own
 # clock net through buffers alone, so no clock gate is crossed
 set leaves {}
@@ -142,6 +164,35 @@ foreach entry $sram_clock_pins {
           [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Each SRAM's clock pins then get a leaf of their own beside them, fed from
+# the net that feeds their nearest register leaf, so that they sit at the
+# depth of the register leaves and no register leaf carries their load
+set sram_leaves 0
+set sram_groups [dict create]
+foreach entry $sram_clock_pins {
+  set iterm [lindex $entry 0]
+  dict lappend sram_groups [[$iterm getInst] getName] $iterm
+}
+dict for {sram iterms} $sram_groups {
+  set leaf_net [[lindex $iterms 0] getNet]
+  set parent [[[driver_of $leaf_net] getInst] findITerm A]
+  set pins {}
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne $leaf_net} {
+      error "cts: the clock pins of $sram are on different leaves"
+    }
+    $iterm disconnect
+    $iterm connect [$parent getNet]
+    lappend pins [get_pins $sram/[[$iterm getMTerm] getName]]
+  }
+  lassign [centre_of $iterms] pin_x pin_y
+  insert_buffer -load_pins $pins -buffer_cell $tree_buffer \
+    -location [list [expr {$pin_x / [$block getDbUnitsPerMicron]}] [expr {$pin_y / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name clkleaf_sram_$sram_leaves -net_name clkleaf_sram_net_$sram_leaves
+  incr sram_leaves
+}
+puts "cts: $sram_leaves SRAM leaves"
+
 # ----------------------------------------------------------------------------
 # Leaf nets
 # ----------------------------------------------------------------------------
@@ -158,27 +209,6 @@ foreach entry $sram_clock_pins {
 set leaf_offset_um 10.0
 set leaf_reach_um  25.0
 set dbu [$block getDbUnitsPerMicron]
-
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
-
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
-
-proc centre_of {iterms} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [pin_centre $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
 
 proc leaf_sinks {inst} {
   set sinks {}
@@ -256,6 +286,43 @@ detailed_placement
 # first reading is undone.
 read_tree_constraints
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Leaf sizes
+# ----------------------------------------------------------------------------
+
+# A BUFx12f leaf costs 5.9 uW whatever its load, and most leaves drive four
+# to twelve clock pins (run r28). Each leaf takes the smallest buffer that
+# keeps its sinks' slew within leaf_slew_ps at the slowest corner on the
+# placement estimate, which leaves margin to the 60 ps limit at TT.
+set leaf_sizes   {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set leaf_slew_ps 45.0
+
+proc sink_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+set leaf_count [dict create]
+set leaf_worst 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tree_buffer || ![llength [leaf_sinks $inst]]} continue
+  foreach size $leaf_sizes {
+    replace_cell [get_cells [$inst getName]] $size
+    set slew [sink_slew $inst]
+    if {$slew <= $leaf_slew_ps} break
+  }
+  dict incr leaf_count $size
+  set leaf_worst [expr {max($leaf_worst, $slew)}]
+}
+puts [format "cts: leaf sizes %s, worst sink slew %.1f ps" $leaf_count $leaf_worst]
+detailed_placement
 estimate_parasitics -placement
 
 # Placement saw scan_en as a constant and left its net unbuffered
