@@ -55,6 +55,7 @@ own-checks-faults:
 	@mkdir -p $(FAULTS)
 	tests/faults/reset_x_fault.sh
 	tests/faults/latency_fault.sh
+	tests/faults/gate_duty_fault.sh
 	openroad -exit -no_init -threads 2 -python tests/faults/netlist_fault.py \
 	  $(CHECK_DB) $(FAULTS)/netlist_fault.odb
 	! openroad -exit -no_init -threads 2 -python scripts/check_netlist.py $(FAULTS)/netlist_fault.odb

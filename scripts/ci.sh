@@ -43,6 +43,8 @@ function_branch() {
   step load_capture_proof_fails_on_bad_input tests/formal/load_capture_fault.sh
   step index_reset_proof tests/formal/run_index_reset.sh
   step index_reset_proof_fails_on_bad_input tests/formal/index_reset_fault.sh
+  step gate_duty scripts/power/check_gate_duty.sh
+  step gate_duty_fails_on_bad_input tests/faults/gate_duty_fault.sh
   step lanes_2_and_3 tests/run_lanes.sh
   step sram_reads tests/run_sram_reads.sh
   step reset_x make -f scripts/checks.mk check-reset-x
