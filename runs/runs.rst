@@ -319,3 +319,13 @@ tie cells spread.
      - 0
      - 7,575.9
      - r28_power_baseline.rst
+   * - r29
+     - 7ecafe2
+     - release 1.1 clean clone, make synth and make handoff at 8 threads (6,403 s); the ECO stopped once on DRT-1231 at ``drain_word[1344]/SE``, routed again, and reached setup +14.2 ps and hold +5.8 ps; both abstracts equal, written to ``flow/handoff/released.lef``
+     - +14.2
+     - 0
+     - +5.8
+     - 0
+     - -
+     - -
+     - r24_release_1_1.rst
