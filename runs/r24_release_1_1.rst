@@ -335,12 +335,26 @@ own lines read:
    compare_lef: PASS 7813 statements and 965 pins equal
    lef_compare_fault: PASS the comparison failed on a moved pin
 
+Run r29
+=======
+
+Run r29 cloned commit 7ecafe2 again for the released abstract that
+release 1.2 is compared with, and ran ``make synth`` and ``make handoff``
+at 8 threads (6,403 s) with an empty build folder. Release 1.0 ended at
++0.6 ps of setup and +2.7 ps of FF hold before the ECO, as in r18. The
+ECO stopped once on DRT-1231, on ``mover.drain_word[1344]/SE`` rather than
+the pins of r25 and r27, routed again and reached +14.2 ps of setup and
++5.8 ps of FF hold (r27: +15.4 and +6.0). Both abstracts were equal
+(7,813 statements, 965 pins), and the release 1.1 abstract is now
+``flow/handoff/released.lef``. No sign-off ran in r29.
+
 Not Run or Not Met
 ==================
 
-- The DRT-1231 stops repeat from run to run on the same two scan inputs
-  of the mover's drain word next to new cells, and each costs a whole
-  routing attempt (about 20 minutes of r27's 3,868 s ECO stage).
+- The DRT-1231 stops fall on scan inputs of the mover's drain word next
+  to new cells (the same two pins in r25 and r27, another in r29), and
+  each costs a whole routing attempt (about 20 minutes of r27's 3,868 s
+  ECO stage). The ECO's routing does not repeat exactly from run to run.
 - The ECO's router keeps about 1,000 markers on clock nets with the
   tree's non-default rule, which sign-off's routing check does not count.
 - Power, IR drop and the SRAM paths rest on the abstract SRAM views and
