@@ -21,9 +21,12 @@ report_stage 6_eco_before
 # rounds, each routed and extracted before the next one judges the slack.
 # The setup margin also covers the loss when every net is routed again
 # (9.8 ps of claimed slack on run r13).
+# A round runs whenever setup at SS or hold at FF is under eco_target_ps,
+# the margin that the release keeps at sign-off.
 set eco_rounds       4
 set eco_setup_margin 20
 set eco_hold_margin  10
+set eco_target_ps    5
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -204,8 +207,8 @@ set total_touched 0
 while {$round < $eco_rounds} {
   set setup_ps [worst_slack_ps ss max]
   set hold_ps  [worst_slack_ps ff min]
-  if {$setup_ps >= 0 && $hold_ps >= 0} {
-    puts [format "eco: setup %+.1f ps and hold %+.1f ps are met after %d rounds" \
+  if {$setup_ps >= $eco_target_ps && $hold_ps >= $eco_target_ps} {
+    puts [format "eco: setup %+.1f ps and hold %+.1f ps reach the target after %d rounds" \
             $setup_ps $hold_ps $round]
     break
   }
