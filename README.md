@@ -33,10 +33,42 @@ the mainline build, and its generic machinery (`eco/`) stays for the next
 functional ECO. The sign-off configuration carries the goal `power_mw` at
 most 39.0, which stands in `signoff/pending` until release 1.2 meets it.
 
-Done for release 1.2 so far: the fold (function sign-off of the folded RTL
-passes lock, design, bench, coverage and mutants, run below). Open: the
-baseline measurement, clock gating in the RTL, the planned clock tree, the
-margins, sign-off, hand-off and release (see "Closed and open").
+Done for release 1.2 so far:
+- The fold (commits 2df3cc0 and d7ecc47). `signoff run --only
+  lock,design,bench,coverage,mutants` on the folded RTL passed 5 of 5.
+- The measurement (run r28, `runs/r28_power_baseline.rst`). The folded RTL
+  in the release 1.0 flow reads 43.47 mW at TT. The standard cells take
+  22.37 mW: clock buffers 5.95, ungated flops 7.26, gated flops 1.16 and
+  logic 7.97. Each register bank's load duty over the workload is
+  recorded, and so is the estimated clock saving of each candidate gate:
+  4.0 mW, short of 4.3 mW. The remaining source is the tree's 1,006
+  BUFx12f cells, leaves included.
+- Clock gating in the RTL (commit 9a09b29). 42 new gates:
+  - the pipeline's stage registers, opened by the tracker's stage valids;
+  - the destination path, opened only for quads that read;
+  - the low-duty banks of the queue, tile control, mover and
+    configuration, with the synchronised reset ORed into the enable
+    where a bank has reset flops (P1).
+
+  The hazard tracker stays ungated (P2). The locked bench, coverage, the
+  mutants and the lanes runs pass. One reviewer, given only the
+  requirements, plan section 13 and the changed RTL, showed no fault
+  (`doc/design_review.rst`, section 5). A new check,
+  `scripts/power/check_gate_duty.sh`, holds each gate's open share on the
+  workload to its recorded value, because a gate held open changes no
+  port. It runs in CI, with a fault case.
+- Clock tree leaves (commit 5128a87). Every leaf is sized to the
+  smallest buffer that keeps its sinks within 45 ps at SS, and each SRAM's
+  clock pins get a leaf of their own.
+- The flow's ECO stage now runs a round whenever setup or hold is under
+  +5 ps (commit 67c3d89).
+- The released abstract of release 1.1 is in
+  `flow/handoff/released.lef`, written by run r29 from a clean clone of
+  7ecafe2.
+
+Open: the gated builds (runs r30 and r31), the balance of the gated
+subtrees (P5), the margins (P4), sign-off, hand-off and the release. See
+"Closed and open" below.
 
 ## Releases
 
@@ -191,9 +223,16 @@ Open, and weaknesses:
 - Release 1.2 (datasheet section 16): the power goal of 39.0 mW
   (`signoff/pending`), the baseline measurement, clock gating in the RTL
   and its review, the planned clock tree, the +5 ps margins, sign-off,
-  hand-off and the release. `flow/handoff/released.lef`, the released
-  abstract that `make handoff` compares with, is not in the repository
-  yet, so `make handoff` on main fails at that comparison.
+  hand-off and the release.
+- The baseline run r28 does not sign off. Hold at FF misses by 1.2 ps on
+  `fab_arready` to `mover.spare_valid`, where the flow's ECO had claimed
+  +9.6 ps. Sign-off timed that input against the register nearest the mean
+  clock arrival (`mover.drain_chroma_addr[18]`), 34 ps before the capture
+  flop at FF. The SDC picks that register again at each reading, so the
+  flow's last reading may have timed it against another one; this was not
+  traced. Clock pin slew is also 103.6 ps on two pins of
+  `pipeline.read.quad_colour`. These are the release 1.0 flow's thin
+  margins (P4), not an effect of the fold.
 - The ECO's router stops with `DRT-1231` on scan inputs of the mover's
   drain word next to new cells (`drain_word[214]` and `drain_word[127]`
   on r21 to r27). The stage catches each stop and routes again, but every
