@@ -359,6 +359,58 @@ for {set round 0} {$round < 4} {incr round} {
 puts "cts: $balance_count balance buffers"
 
 # ----------------------------------------------------------------------------
+# Read registers against the SRAM read clocks
+# ----------------------------------------------------------------------------
+
+# The destination read registers take SRAM read data, the worst setup path
+# of release 1.0, and sit behind their own clock gate. With the SRAMs hung
+# on a register leaf, the gated read registers were clocked 51 ps before
+# the SRAMs' read clocks at SS (run r30, -23.2 ps); with leaves of their
+# own the registers came 11.6 ps after them. Should the registers lead, a
+# chain of buffers in front of the gate's clock pin brings their mean
+# arrival to that of the read clocks.
+proc arrival_ss {pin_name} {
+  set pin [lindex [get_pins $pin_name] 0]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $arrivals core_clk ss]]
+}
+
+proc mean_arrival_ss {pin_names} {
+  set sum 0.0
+  foreach pin_name $pin_names {
+    set sum [expr {$sum + [arrival_ss $pin_name]}]
+  }
+  return [expr {$sum / [llength $pin_names]}]
+}
+
+set read_clocks {}
+set read_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend read_clocks [$inst getName]/clk1
+  } elseif {[regexp {^pipeline\.read\.quad_(luma|cb|cr)\\?\[} [$inst getName]]} {
+    lappend read_registers [$inst getName]/CLK
+  }
+}
+set read_gate [$block findInst pipeline.read.merged_reads.read_gate.gate]
+if {$read_gate eq "NULL" || ![llength $read_clocks] || ![llength $read_registers]} {
+  error "cts: the read gate, the SRAM read clocks or the read registers are missing"
+}
+set read_delays 0
+for {set index 0} {$index < 8} {incr index} {
+  set gap [expr {[mean_arrival_ss $read_clocks] - [mean_arrival_ss $read_registers]}]
+  puts [format "cts: read registers %.1f ps before the SRAM read clocks at ss" $gap]
+  if {$gap < $balance_step / 2} break
+  lassign [inst_centre $read_gate] gate_x gate_y
+  insert_buffer -load_pins [get_pins [$read_gate getName]/CLK] -buffer_cell $balance_buffer \
+    -location [list [expr {$gate_x / $dbu}] [expr {$gate_y / $dbu}]] \
+    -buffer_name read_gate_delay_$read_delays -net_name read_gate_delay_net_$read_delays
+  incr read_delays
+  estimate_parasitics -placement
+}
+puts "cts: $read_delays delay buffers in front of the read gate"
+
+# ----------------------------------------------------------------------------
 # Timing repair at SS and FF
 # ----------------------------------------------------------------------------
 
