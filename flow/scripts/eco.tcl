@@ -162,13 +162,40 @@ proc clock_nets {} {
 }
 
 # The router can still stop on a pin without an access point (DRT-1231 on a
-# scan enable pin on run r12), and the stop ends the session. The Makefile
-# then runs the stage again with ECO_FULL_REROUTE=1, and every signal net
-# loses its wires and is routed again on its global route guides.
+# scan enable pin on run r12, a load beat flop's on run r30). The stop is
+# caught, the signal nets of that pin's cell and of the cells around it
+# lose their wires, and routing starts again. Should it still stop, the
+# Makefile runs the stage again with ECO_FULL_REROUTE=1, and every signal
+# net is routed again on its global route guides.
 set eco_full_reroute [expr {[info exists ::env(ECO_FULL_REROUTE)] && $::env(ECO_FULL_REROUTE) eq "1"}]
 
 proc route_eco {drc_report} {
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin]} {
+      error "eco: detailed routing stopped: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $inst_name, which is not in the database"
+    }
+    set count 0
+    foreach net [neighbour_nets [list $inst]] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+    }
+    puts "eco: DRT-1231 on $inst_name/$pin, $count nets of its cell and the cells around it lose their wires"
+  }
+  error "eco: detailed routing still stops after $attempt attempts"
 }
 
 # Extraction drops the router's patches from the database in memory (the
