@@ -509,3 +509,24 @@ Chain lengths, chains 0 to 7    1,145, 1,145, 1,146, 1,145, 1,146, 1,145,
                                 1,178, 203
 Power, workload at TT           43.3 mW (estimate)
 ==============================  ==========================================
+
+13. Release 1.2
+===============
+
+Release 1.2 is a new implementation of release 1.1's function with lower
+power. Nothing changes at the pins or in the register map: the ports, pin
+shapes, pin order, outline and abstract LEF are those of release 1.1, which
+the hand-off compares with the released abstract, and every register,
+reset value, rate and latency is as before. ID still reads
+32'h5452_0101, because it names the programming model. A top level built
+for release 1.1 therefore takes release 1.2 with no change to its
+floorplan or routing, and is timed again with the new timing models.
+
+Inside the block, most register banks are clocked through clock gates
+that open only when the bank takes new data, and the clock tree's leaves
+are sized to their loads. This moves the block's clock insertion delay,
+which the port budgets count from, so the top level balances its clock to
+the new mean insertion delay that the release's hand-off gives. There are
+eight scan chains and shift mode is as before, with every clock gate open
+while ``scan_en`` is high. The chains are stitched again by placement, so
+the chain description of the hand-off gives their new order.
