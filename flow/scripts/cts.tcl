@@ -329,13 +329,90 @@ estimate_parasitics -placement
 repair_design
 
 # ----------------------------------------------------------------------------
+# Gated subtrees against the rest of the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder balances a clock gate's subtree against the rest of its
+# clock only coarsely. On the placement of run r33, with the leaves sized,
+# the registers behind three of the load beat's quarter gates were clocked
+# 37 to 39 ps before core_clk's mean register arrival at SS, those of the
+# skid buffer's first slot 29 ps and those of the input stage 21 ps before
+# it. All of them take input ports, and port register skew on the estimate
+# was 40.9 ps at SS against the 41.7 ps that release 1.1 kept. A gate whose
+# registers' mean arrival at SS is more than gate_early_ps before its
+# clock's mean gets delay buffers in front of its clock pin, one for each
+# gate_step_ps of the gap and at most gate_delay_max. Later subtrees are
+# left as they are: the mean moves with the delayed ones.
+set balance_buffer BUFx4f_ASAP7_75t_L
+set gate_early_ps  12.0
+set gate_step_ps   16.0
+set gate_delay_max 3
+
+# {gate {offset count}}: the mean arrival at SS of the registers behind each
+# clock gate of the clock, in ps from the mean of all its registers
+proc gate_offsets {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [dict get $means ss]
+  set sums [dict create]
+  set counts [dict create]
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [driver_of [clock_origin [$iterm getNet]]]
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    set gate [[$driver getInst] getName]
+    dict incr counts $gate
+    set offset [expr {[dict get $corners ss] - $mean}]
+    dict set sums $gate [expr {([dict exists $sums $gate] ? [dict get $sums $gate] : 0.0) + $offset}]
+  }
+  set offsets [dict create]
+  dict for {gate count} $counts {
+    dict set offsets $gate [list [sta::time_sta_ui [expr {[dict get $sums $gate] / $count}]] $count]
+  }
+  return $offsets
+}
+
+set gate_delays 0
+foreach clock {core_clk cfg_clk} {
+  for {set round 0} {$round < 2} {incr round} {
+    set added 0
+    dict for {gate entry} [gate_offsets $clock] {
+      lassign $entry offset count
+      if {$offset >= -$gate_early_ps} continue
+      set delays [expr {min($gate_delay_max, int(round(-$offset / $gate_step_ps)))}]
+      set inst [$block findInst $gate]
+      set clock_pin [get_pins [$inst getName]/CLK]
+      if {[llength $clock_pin] != 1} {
+        error "cts: no clock pin found for the gate $gate"
+      }
+      lassign [inst_centre $inst] gate_x gate_y
+      puts [format "cts: %s %s, %d registers %.1f ps before the mean at ss, %d delay buffers" \
+              $clock $gate $count [expr {-$offset}] $delays]
+      for {set index 0} {$index < $delays} {incr index} {
+        insert_buffer -load_pins $clock_pin -buffer_cell $balance_buffer \
+          -location [list [expr {$gate_x / $dbu}] [expr {$gate_y / $dbu}]] \
+          -buffer_name gate_delay_$gate_delays -net_name gate_delay_net_$gate_delays
+        incr gate_delays
+        incr added
+      }
+    }
+    estimate_parasitics -placement
+    if {!$added} break
+  }
+  set worst 0.0
+  dict for {gate entry} [gate_offsets $clock] {
+    set worst [expr {min($worst, [lindex $entry 0])}]
+  }
+  puts [format "cts: %s gated subtrees, earliest mean %.1f ps from the clock's mean at ss" $clock $worst]
+}
+puts "cts: $gate_delays delay buffers in front of clock gates"
+
+# ----------------------------------------------------------------------------
 # Tree balance between the clocks
 # ----------------------------------------------------------------------------
 
 # core_clk and cfg_clk are timed as synchronous, so their mean arrivals are
 # matched at SS by a chain of buffers at the root of the earlier tree, to
 # within half a buffer's delay. Each buffer of the chain adds about 16 ps.
-set balance_buffer BUFx4f_ASAP7_75t_L
 set balance_step   16.0
 set balance_count  0
 for {set round 0} {$round < 4} {incr round} {
