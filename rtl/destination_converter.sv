@@ -59,19 +59,18 @@ module destination_converter
   // Stage clocks
   // ==========================================================================
 
-  // The registers of a cycle take the quad in that cycle when it is valid
-  // and reads the destination, and hold otherwise. An opaque quad blends
-  // onto zero, so its destination colour is never used.
+  // The colour registers take the quad when it is valid and reads the
+  // destination, and hold otherwise. An opaque quad blends onto zero, so
+  // its destination colour is never used. The term registers of cycle 3
+  // run on the free clock: with them gated as well, the sign-off check of
+  // the netlist against the RTL could not pair the registers of the two
+  // designs (runs/r30_gated_builds.rst, section 2), so stage_enable[0] is
+  // left unused.
   logic term_clock;
   logic colour_clock;
-  if (GATED) begin : gated
-    clock_gate term_gate (
-      .clock       (clock),
-      .enable      (stage_enable[0]),
-      .test_enable (scan_enable),
-      .gated_clock (term_clock)
-    );
+  assign term_clock = clock;
 
+  if (GATED) begin : gated
     clock_gate colour_gate (
       .clock       (clock),
       .enable      (stage_enable[1]),
@@ -80,7 +79,6 @@ module destination_converter
     );
   end
   else begin : free
-    assign term_clock = clock;
     assign colour_clock = clock;
   end
 
