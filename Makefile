@@ -7,7 +7,7 @@ CONFIG   := signoff/termite_rop.toml
 BUILD    := build
 SIGNOFF  := signoff run $(CONFIG)
 
-.PHONY: all ci check-function model signoff handoff power-tables clean
+.PHONY: all ci check-function model signoff handoff power-tables clock-figures clean
 
 all: synth gds handoff
 
@@ -97,6 +97,14 @@ power-tables:
 	scripts/power/bank_duty.sh $(SYNTH_NETLIST) $(POWER_OUT)/duty rtl workload $(POWER_WINDOW)
 	$(PYTHON) scripts/power/power_breakdown.py $(SIGNOFF_OUT)/power/instances.tsv $(RESULTS_DIR)/final.v \
 	  $(PLATFORM_DIR) $(POWER_OUT)/power
+
+# After make signoff: the clock tree's figures on the routed database
+# (mean arrivals, spread, port register skew, clock pin and SRAM clock pin
+# slew, SRAM read clocks against the read registers, tree cells)
+clock-figures:
+	@mkdir -p $(BUILD)/clock
+	FIGURES_DB=$(RESULTS_DIR)/final.odb FIGURES_SPEF=$(RESULTS_DIR)/final.spef \
+	FIGURES_OUT=$(BUILD)/clock/figures.txt $(OPENROAD_RUN) scripts/clock_figures.tcl
 
 clean:
 	rm -rf $(BUILD)/*
