@@ -329,3 +329,33 @@ tie cells spread.
      - -
      - -
      - r24_release_1_1.rst
+   * - r30
+     - 9a09b29
+     - release 1.2 gated RTL in the release 1.0 tree; -23.2 ps at the tree stage on the SRAM read data, the ECO stopped on DRT-1231 and fell back to a full reroute, killed for memory (8,533 s), no result
+     - -23.2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r30_gated_builds.rst
+   * - r31
+     - 4eae398
+     - gated RTL, leaves sized, SRAM leaves; whole sign-off fails rtl, goals (pending row of a met goal) and record only; 37.41 mW; build folder lost with the machine
+     - +20.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 7,502.2
+     - r30_gated_builds.rst
+   * - r32
+     - 35a722c
+     - stopped at global route to leave memory to the other runs, no result
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r30_gated_builds.rst
