@@ -895,3 +895,64 @@ clock gating of register banks and the clock tree, given in the
 Termite-ROP Integration Notes with the timing models and power that chip
 integration uses.
 
+16.1 Clock Gating
+-----------------
+
+Register banks that do not take new data in every cycle are clocked
+through integrated clock gates (ICGx1) instantiated in the RTL. Each gate's
+enable comes from a flop or a short cone after one, and its test enable is
+``scan_en``, so every gate is open in shift mode and every flop stays on a
+scan chain. A gated bank that holds reset flops takes its enable ORed with
+its domain's synchronised reset, since every reset is synchronous. The
+hazard tracker stays ungated: it is a shift table whose entries move in
+every cycle, and its stage valids open the gates of the pipeline's stage
+registers. The destination converter's term registers of cycle 3 stay on
+the free clock, and only its colour registers are gated.
+
+16.2 Clock Tree
+---------------
+
+The tree is built in the flow's tree stage (``flow/scripts/cts.tcl``) with
+BUFx12f cells, in clusters of at most 12 sinks within 20 um, and then
+planned as follows.
+
+Leaves. A leaf drives one cluster. At most 12 clock pins of 0.46 fF each
+(DFFHQNx1 and SDFHx1 in LVT; 0.45 fF in RVT) and a cluster net of up to
+about 60 um at 0.17 fF/um (the clock wire estimate on M5) load a leaf with
+at most about 16 fF. In the kit's Liberty at 20 ps of input slew, BUFx4f reaches 60 ps of
+output slew at about 30 fF at TT and about 19 fF at SS, and 45 ps at about
+14 fF at SS; BUFx6f reaches 45 ps at SS at about 21 fF. So a BUFx4f leaf
+keeps a full cluster within the 60 ps limit at TT with half its reach to
+spare (about 34 ps for 16 fF), and at SS within it (about 51 ps). Each leaf takes the
+smallest of BUFx4f, BUFx6f, BUFx8 and BUFx12f that keeps its sinks within
+45 ps at SS on the placement estimate. Release 1.1's leaves were all
+BUFx12f, whose internal power (3.2 uW each) does not fall with its load.
+
+Trunk and leaves. The trunk's nets, from each clock port and each gate down
+to the nets that feed the leaves, take the tree builder's non-default rule
+(double spacing); the leaf nets take the default rule.
+
+Gates. Each gate stands at the root of the subtree of its bank, placed
+beside its registers, and the subtree below it is a tree of its own.
+
+SRAM clock pins. Each SRAM's two clock pins are taken off the tree before
+it is built and then get a leaf of their own beside the SRAM, fed from the
+net that feeds their nearest register leaf, so that the SRAM is clocked at
+the depth of the register leaves and no register leaf carries its load.
+
+Balance. A gate's subtree has fewer levels than the ungated tree, so its
+registers are clocked early. Each gate whose registers' mean arrival at
+SS is more than 12 ps before its clock's mean register arrival gets delay
+buffers (BUFx4f, about 16 ps each at SS) in front of its clock pin, one
+for each 16 ps of the gap and at most three. This holds port register
+skew, the spread of the registers on port paths about the mean, under
+release 1.1's 41.7 ps. The gated read registers that take the SRAM read
+data are then held at or after the SRAM read clocks at SS, by delay buffers
+in front of their gate should they lead.
+
+Roots. core_clk and cfg_clk are timed as synchronous, so their mean
+register arrivals are matched at SS after the leaves and the gates are
+balanced, by a chain of buffers at the root of the earlier clock.
+
+The Termite-ROP Integration Notes, section 13, give the resulting mean
+insertion delay, skew, slew and power.

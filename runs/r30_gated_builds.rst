@@ -2,9 +2,9 @@
 .. r30_gated_builds.rst    The gated builds of release 1.2
 .. ===========================================================================
 
-=========================================
+============================================
 Runs r30 to r33: Gated Builds of Release 1.2
-=========================================
+============================================
 
 These runs built the clock-gated RTL of commit 9a09b29 with the release 1.2
 changes to the flow as they landed. Each ran in a fresh clone with OpenROAD
