@@ -264,7 +264,7 @@ following table.
      - Every reset is synchronous. A bank of reset flops gated by its write strobe alone, such as the AXI4-Lite slave's base, pitch and tile registers, has its clock stopped while its reset is asserted, so the cfg_reset run, which reads them in the first cycle after the reset, reads old values. Gate simulation from random starts fails the same way.
      - A gated bank that holds reset flops takes its enable ORed with its domain's synchronised reset. In commit 9a09b29 these are the slave's base, TILE and ERROR_TILE banks and the queue's calculation and entry banks.
      - The locked reset runs and gate simulation from random starts on the release 1.2 netlist
-     - open: the bench's reset runs pass on the RTL of 9a09b29; gate simulation waits for run r30
+     - closed: the bench's reset runs pass on the RTL, and sign-off's gate simulation from random starts passed on the routed netlists of runs r31 and r33
    * - P2
      - high
      - The hazard tracker is a shift table in which every entry moves in every cycle. Gated by ``issue``, it stops shifting when a merged quad stalls (sites s0 s1 s2 s3 s0), the first s0 never leaves and ``quad_ready`` stays low.
@@ -276,7 +276,7 @@ following table.
      - Half of the flops are gated already, so gating the mover's buffers gains nothing, and a pipeline stage busy in 70% of the cycles saves at most 30% of its clock power.
      - The gain of each candidate is estimated from its measured duty before any run of the gated RTL (``runs/r28_power_baseline.rst``, section 5). The mover's buffers are not candidates.
      - The baseline measurement, and the breakdown of release 1.2 against it by unit and class
-     - open: the estimate gives 4.0 mW of clock power against 4.3 mW needed; the gated run is r30
+     - closed: the estimate gave 4.0 mW of clock power against 4.3 mW needed; run r33 measured 6.06 mW less in the standard cells than r28, of which 2.47 mW in the clock buffers (leaf sizing) and 1.06 mW in logic (held data) (``runs/r30_gated_builds.rst``)
    * - P4
      - medium
      - The +5 ps margins of release 1.1 came from its ECO rounds. A new build in the release 1.0 flow gave +0.6 to +1.6 ps of setup and +2.7 to +2.8 ps of FF hold, and the baseline run r28 missed hold at FF by 1.2 ps.
@@ -302,3 +302,14 @@ banks spread over the datapath, and of the cfg gates whose enables take
 core-domain terms; the read registers' setup path behind their new gate;
 and whether the gates reach the power goal. Run r30 is the first build
 that can show them.
+
+Runs r31 and r33, whole sign-off runs of the gated RTL, settled those
+points: sign-off's slack check, whose items include the clock gating
+checks of every gate, passed at every corner, the read registers' setup
+from the SRAMs met at SS, and the workload read 37.41 mW. The same runs
+showed a fault that the review did not: the rtl check could not pair the
+registers of the netlist and the RTL with the destination converter's term
+registers gated. A bisection of the gates on the synthesised netlist
+(``runs/r30_gated_builds.rst``, section 2) found that gate alone deciding
+it, and commit 18a76ca clocks those registers freely; the cause inside the
+check is not known.

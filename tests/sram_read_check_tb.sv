@@ -104,21 +104,33 @@ module sram_read_check_tb;
   int                destination_reads = 0;
   int                drain_reads       = 0;
 
+  // The bench drains the commands in the order of its slots, and counts
+  // the slots again from 0 after a core reset, so the command of a drained
+  // slot is the bench's drain_command of that slot (equal to the slot until
+  // the first reset in mid-traffic, and written with the command before
+  // the slot drains). The first command not yet drained:
+  function automatic int first_undrained();
+    return bench.drained_tiles < bench.command_count ? bench.drain_command[bench.drained_tiles]
+                                                     : bench.command_count;
+  endfunction
+
   // A merged quad of the buffer's open session at this word may be in
   // cycle 1. A session opens only once every earlier session on its buffer
   // has drained.
   function automatic bit destination_due(input int buffer, input logic [6:0] word,
                                          input int first, input int last);
     int session;
+    int undrained;
     bit open;
 
+    undrained = first_undrained();
     for (int index = first; index <= last; index++) begin
       session = bench.quad_session[index];
-      if (!bench.quad_opaque[index] && session >= bench.drained_tiles && session < bench.command_count
+      if (!bench.quad_opaque[index] && session >= undrained && session < bench.command_count
           && bench.command_buffer[session] == buffer
           && {bench.quads[index][171:168], bench.quads[index][167:165]} == word) begin
         open = 1'b1;
-        for (int earlier = bench.drained_tiles; earlier < session; earlier++) begin
+        for (int earlier = undrained; earlier < session; earlier++) begin
           if (bench.command_buffer[earlier] == buffer) begin
             open = 1'b0;
           end
@@ -149,6 +161,7 @@ module sram_read_check_tb;
     logic [6:0]        word        [2][3];
     bit                destination [2];
     bit                drain_due;
+    int                drain_command;
     bit [SRAM_WORDS:0] allowed;
 
     if (bench.core_in_reset) begin
@@ -176,8 +189,10 @@ module sram_read_check_tb;
 
       first     = bench.quad_index > WAITING_QUADS ? bench.quad_index - WAITING_QUADS : 0;
       last      = (accepted_before < bench.quad_index ? accepted_before : bench.quad_index) - 1;
-      drain_due = drain_tile < bench.command_count && bench.command_buffer[drain_tile] >= 0
-               && bench.session_last[drain_tile] >= 0 && bench.session_last[drain_tile] <= last;
+      drain_command = drain_tile < bench.command_count ? bench.drain_command[drain_tile] : -1;
+      drain_due = drain_command >= 0 && drain_command < bench.command_count
+               && bench.command_buffer[drain_command] >= 0
+               && bench.session_last[drain_command] >= 0 && bench.session_last[drain_command] <= last;
 
       for (int buffer = 0; buffer < 2; buffer++) begin
         for (int sram = 0; sram < 3; sram++) begin
@@ -195,7 +210,7 @@ module sram_read_check_tb;
 
         for (int sram = 0; sram < 3; sram++) begin
           if (enabled[buffer][sram]) begin
-            if (drain_due && bench.command_buffer[drain_tile] == buffer) begin
+            if (drain_due && bench.command_buffer[drain_command] == buffer) begin
               allowed = destination[buffer] ? drain_words[sram] : '0;
               if (drain_words[sram][word[buffer][sram]]) begin
                 allowed[int'(word[buffer][sram]) + 1] = 1'b1;
