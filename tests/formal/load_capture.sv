@@ -7,6 +7,7 @@ module load_capture
 (
   input  logic                        clock,
   input  logic                        reset,
+  input  logic                        scan_enable,
   input  logic [ADDR_WIDTH-1:6]       head_luma_addr,
   input  logic [ADDR_WIDTH-1:6]       head_chroma_addr,
   input  logic [PITCH_HIGH:6]         head_pitch,
@@ -70,6 +71,9 @@ module load_capture
     // Begin in reset, as the registers without reset start free.
     if (!initialized) assume (reset);
 
+    // Functional mode: every clock gate opens by its enable alone.
+    assume (!scan_enable);
+
     // The mover ends only its running load, once that buffer has drained.
     if (load_done) assume (load_running && !drain_owed[load_running_buffer]);
 
@@ -116,6 +120,7 @@ endmodule
 bind tile_control load_capture load_capture_check (
   .clock                 (clock),
   .reset                 (reset),
+  .scan_enable           (scan_enable),
   .head_luma_addr        (head_luma_addr),
   .head_chroma_addr      (head_chroma_addr),
   .head_pitch            (head_pitch),

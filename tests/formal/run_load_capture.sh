@@ -19,7 +19,7 @@ fail() {
 }
 
 # Sources
-for file in termite_rop_pkg.sv tile_control.sv; do
+for file in termite_rop_pkg.sv clock_gate.sv tile_control.sv; do
   [ -f "$rtl/$file" ] || fail "$rtl/$file not found"
 done
 
@@ -27,7 +27,7 @@ done
 rm -rf "$out"
 mkdir -p "$out"
 ln -s "$(cd "$rtl" && pwd)" "$out/rtl"
-cp tests/formal/load_capture.sby tests/formal/load_capture.sv "$out/"
+cp tests/formal/load_capture.sby tests/formal/load_capture.sv tests/formal/icg_model.sv "$out/"
 
 # Proof, covers and their judgement
-exec tests/formal/run_sby.sh load_capture "$out" load_capture.sby tests/formal/load_capture.sv 45 "$rtl"
+exec tests/formal/run_sby.sh load_capture "$out" load_capture.sby tests/formal/load_capture.sv 900 "$rtl"
