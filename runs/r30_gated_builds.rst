@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ============================================
-Runs r30 to r33: Gated Builds of Release 1.2
+Runs r30 to r34: Gated Builds of Release 1.2
 ============================================
 
 These runs built the clock-gated RTL of commit 9a09b29 with the release 1.2
@@ -151,3 +151,72 @@ ready and fabric response registers beside the SRAMs the latest. The gated
 read registers are clocked 4.1 ps before the SRAM read clocks at SS and
 17.0 ps before them at FF, and the SRAM clock pins' worst slew is 26.3 ps
 at SS. `runs/r33_final.png` is the routed layout.
+
+4. Run r34
+==========
+
+Run r34 built commit 18a76ca, the release candidate with the destination
+converter's term registers on the free clock and the tree stage's gate
+balance of commit 5d4923a, in a fresh clone (`make signoff
+SIGNOFF_FLAGS=--record`, 10,967 s, two flows on the machine). Its build
+folder was lost with the machine before its routed picture, power tables
+and figure record were copied here; the figures below are those that its
+sign-off report and the scripts run on it printed.
+
+Sign-off gave SIGNOFF FAIL on one check, clocks. The rtl check passed, so
+did goals (power 37.454 mW at TT against the goal of 39.0 mW) and every
+other check but record, which gave no verdict since the run wrote the
+record (18 figures into its clone's ``runs/signoff.csv``, not kept); every
+own check passed (0 of 5 failed). The miss is
+port register skew at SS on core_clk, 58.7 ps against the limit of
+46.9 ps, on the one register ``pipeline.write.copy_lanes[53]``, whose clock
+arrives at 345.6 ps against core_clk's mean register arrival of 286.9 ps;
+it is 1 of the 2,524 registers on port paths. That register sits behind
+the write stage's copy gate, whose clock pin the tree builder feeds through
+a chain of its own delay buffers (``delaybuf_6_core_clk`` to
+``delaybuf_9_core_clk`` with a leaf buffer between), so that the whole
+subtree is late. The tree stage's gate balance of commit 5d4923a only
+delays early subtrees and leaves late ones as they are.
+
+======================================  ======================================
+Figure                                  r34
+======================================  ======================================
+Setup at SS, hold at FF                 +22.2 ps, +9.3 ps (hold at SS +21.0)
+Shift mode setup at SS, hold at FF      +6.15 ns, +9.3 ps
+Power at TT                             37.454 mW
+Clock tree and gate power               3.589 mW (sign-off's clock group)
+Port register skew (sign-off)           58.7 ps, limit 46.9 ps (fails)
+Mean core_clk arrival SS, TT, FF        286.9, 208.1, 164.5 ps
+Mean cfg_clk arrival SS, FF             285.0, 166.4 ps
+Worst clock pin slew at TT              42.6 ps
+Static IR drop                          1.309% (9.16 mV)
+Cell area, wirelength                   7,485.9 um2, 319,120 um
+Registers, routed cells, utilisation    8,280, 51,430, 55.0%
+SLVT cells                              2.1%
+Line and branch coverage                100%, 99.13%
+Mutants killed, control mutants         100%, 90%
+DRC (sign-off, router)                  0, 0
+======================================  ======================================
+
+The ECO stage took one round (22 cells changed, 2,362 nets routed again)
+and reached +22.5 ps of setup and +9.3 ps of hold on its own extraction.
+The tree stage added 909 BUFx4f and 6 BUFx6f leaves, 58 gate delay
+buffers and 7 root balance buffers, and left the read registers 39.3 ps
+after the SRAM read clocks on its estimate. `make clock-figures` on the
+routed database gave core_clk port register skew (its own set of 2,515
+registers, which misses 9 of sign-off's, ``copy_lanes[53]`` among them)
+of 39.0 ps at SS and 25.5 ps at FF, cfg_clk's 20.2 ps at SS and 15.6 ps at
+FF, a worst clock pin slew of 51.3 ps at SS, SRAM clock pins at most
+26.5 ps, and the read registers 23.9 ps after the SRAM read clocks at SS
+and 6.8 ps before them at FF. The drain link models gave a core_clk
+insertion of 254.0 ps at SS (clock to output 119.9 to 254.0 ps) and
+152.0 ps at FF.
+
+`make handoff` in the same folder passed (305 s), and the abstract's
+comparison found its 7,813 statements and 965 pins equal to release 1.1's.
+`make power-tables` against run r28 gave, in mW at TT, clock buffers 5.951
+to 3.498, clock gates 0.032 to 0.091, gated flops 1.160 to 4.621, ungated
+flops 7.260 to 1.400 and combinational logic 7.970 to 6.742: standard
+cells 22.473 to 16.454 (-6.019); by unit, blend -1.293, mover -1.256,
+destination converter -1.065, queue -0.760, forward -0.627, control
+-0.551, read -0.253 and configuration -0.112.

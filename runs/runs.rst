@@ -359,3 +359,23 @@ tie cells spread.
      - -
      - -
      - r30_gated_builds.rst
+   * - r33
+     - 00d3935
+     - repeat of r31 in a fresh clone, equal in every figure; whole sign-off fails rtl, goals and record, as r31; 37.41 mW
+     - +20.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 7,502.2
+     - r30_gated_builds.rst
+   * - r34
+     - 18a76ca
+     - release candidate, term registers ungated; whole sign-off fails clocks only, port register skew 58.7 ps on one register behind the write stage's copy gate; 37.45 mW; handoff passed, abstract equal; build folder lost with the machine
+     - +22.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 7,485.9
+     - r30_gated_builds.rst
