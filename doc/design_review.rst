@@ -282,13 +282,13 @@ following table.
      - The +5 ps margins of release 1.1 came from its ECO rounds. A new build in the release 1.0 flow gave +0.6 to +1.6 ps of setup and +2.7 to +2.8 ps of FF hold, and the baseline run r28 missed hold at FF by 1.2 ps.
      - +5 ps of setup at SS and of hold at FF is a target of the flow, with repair at a setup margin and a scripted ECO round when either figure is short. No cell moves to a slower threshold for leakage.
      - The release 1.2 sign-off run, against release 1.1
-     - open: the flow's margins are not changed yet
+     - closed on run r34: the flow repairs at a setup margin and its ECO stage runs a round whenever either figure is under +5 ps (commit 67c3d89); sign-off read +22.2 ps of setup at SS and +9.3 ps of hold at FF (``runs/r30_gated_builds.rst``, section 4)
    * - P5
      - medium
      - Port register skew is 41.7 of 46.9 ps. New gates and smaller leaves change the arrivals, and the SRAM clock pins hang on the nearest ungated BUFx12f leaf, which may be far away once the read registers are gated (70 to 74 ps of slew at SS on run r10).
      - The gated subtrees are balanced against the port registers and SRAM clock pins, the SRAM clock pins get leaves of their own, port skew stays at or under 41.7 ps, and the integration notes give the new insertion delay.
      - Sign-off's clock checks, and a record of port skew, SRAM clock pin slew and the SRAM-to-read-register skew
-     - open: the tree is not planned yet
+     - open: the SRAM leaves are in (commit 5128a87, SRAM clock pin slew at most 26.5 ps on r34) and early gated subtrees get delay buffers (commit 5d4923a), but on run r34 one register behind the late subtree of the write stage's copy gate, the end of a scan chain, was 58.7 ps after the mean at SS, and sign-off's clock check failed
 
 The RTL change of commit 9a09b29 was reviewed by one reviewer who got only
 the requirements, plan section 13 and the changed RTL. The reviewer

@@ -9,8 +9,9 @@
 #
 # Prints, at SS and FF, each clock's mean register arrival, the spread of
 # its registers about that mean, the port register skew (the registers on
-# paths from and to the ports, scan aside, as sign-off's clocks check takes
-# them), the worst clock pin slew, the SRAM clock pins' slew and the mean
+# paths from and to the ports, scan_in and scan_out included, scan_en, held
+# constant in each mode, aside; run r34's sign-off counted a scan chain's
+# end that a count without the scan ports missed), the worst clock pin slew, the SRAM clock pins' slew and the mean
 # arrival of the SRAM read clocks against that of the read registers that
 # take their data. Without FIGURES_SPEF the placement estimate is used.
 # The tree's cells are counted by master. Stops with an error where a
@@ -45,7 +46,7 @@ proc port_registers {block} {
   set found [dict create]
   foreach bterm [$block getBTerms] {
     set port [$bterm getName]
-    if {[string match scan* $port] || [$bterm getSigType] ne "SIGNAL"} continue
+    if {$port eq "scan_en" || [$bterm getSigType] ne "SIGNAL"} continue
     set net [$bterm getNet]
     if {$net eq "NULL" || [llength [get_clocks -quiet $port]]} continue
     set input [expr {[$bterm getIoType] eq "INPUT"}]

@@ -31,7 +31,7 @@ builds this mainline from synthesis to GDS and signs it off
 (`signoff/termite_rop.toml`); the ECO of release 1.1 is no longer part of
 the mainline build, and its generic machinery (`eco/`) stays for the next
 functional ECO. The sign-off configuration carries the goal `power_mw` at
-most 39.0, which stands in `signoff/pending` until release 1.2 meets it.
+most 39.0; `signoff/pending` is empty.
 
 Done for release 1.2 so far:
 - The fold (commits 2df3cc0 and d7ecc47). `signoff run --only
@@ -43,9 +43,12 @@ Done for release 1.2 so far:
   recorded, and so is the estimated clock saving of each candidate gate:
   4.0 mW, short of 4.3 mW. The remaining source is the tree's 1,006
   BUFx12f cells, leaves included.
-- Clock gating in the RTL (commit 9a09b29). 42 new gates:
+- Clock gating in the RTL (commit 9a09b29, and 18a76ca, which puts the
+  destination converter's term registers back on the free clock). 41
+  gates:
   - the pipeline's stage registers, opened by the tracker's stage valids;
-  - the destination path, opened only for quads that read;
+  - the destination path's colour registers, opened only for quads that
+    read;
   - the low-duty banks of the queue, tile control, mover and
     configuration, with the synchronised reset ORed into the enable
     where a bank has reset flops (P1).
@@ -56,19 +59,33 @@ Done for release 1.2 so far:
   (`doc/design_review.rst`, section 5). A new check,
   `scripts/power/check_gate_duty.sh`, holds each gate's open share on the
   workload to its recorded value, because a gate held open changes no
-  port. It runs in CI, with a fault case.
-- Clock tree leaves (commit 5128a87). Every leaf is sized to the
-  smallest buffer that keeps its sinks within 45 ps at SS, and each SRAM's
-  clock pins get a leaf of their own.
-- The flow's ECO stage now runs a round whenever setup or hold is under
-  +5 ps (commit 67c3d89).
+  port. It runs in CI, with a fault case. With the term gate in, sign-off's
+  rtl check failed to pair the two designs' registers on every gated build
+  (runs r31 and r33); without it the check passes (run r34). Its cause
+  inside the check was not found (`runs/r30_gated_builds.rst`, section 2).
+- The clock tree (commits 5128a87, d6091f5, 5d4923a; datasheet section
+  16.2). Every leaf is sized to the smallest buffer that keeps its sinks
+  within 45 ps at SS, each SRAM's clock pins get a leaf of their own, the
+  gated read registers are held at or after the SRAM read clocks, and
+  early gated subtrees get delay buffers in front of their gate.
+- The flow's ECO stage runs a round whenever setup or hold is under +5 ps
+  (commit 67c3d89). Run r34 reached +22.2 ps of setup at SS and +9.3 ps of
+  hold at FF in sign-off.
 - The released abstract of release 1.1 is in
   `flow/handoff/released.lef`, written by run r29 from a clean clone of
   7ecafe2.
 
-Open: the gated builds (runs r30 and r31), the balance of the gated
-subtrees (P5), the margins (P4), sign-off, hand-off and the release. See
-"Closed and open" below.
+Run r34, a clean clone of 18a76ca, is the latest whole sign-off
+(`runs/r30_gated_builds.rst`, section 4): 37.45 mW at TT against the goal
+of 39.0 mW, every check but clocks passed, every own check passed, and
+`make handoff` found the abstract equal to release 1.1's. It failed on
+port register skew at SS, 58.7 ps against 46.9 ps, on one register
+(`pipeline.write.copy_lanes[53]`) behind the write stage's copy gate,
+whose clock pin the tree builder feeds through a chain of its own delay
+buffers. The tree stage's gate balance delayed only early subtrees.
+
+Open: late gated subtrees (P5), the release run, the tag v1.2 and the
+record of `runs/signoff.csv`. See "Closed and open" below.
 
 ## Releases
 
@@ -220,10 +237,21 @@ Closed:
   flow's `scan_en` multicycle, timed for real by sign-off's shift mode.
 
 Open, and weaknesses:
-- Release 1.2 (datasheet section 16): the power goal of 39.0 mW
-  (`signoff/pending`), the baseline measurement, clock gating in the RTL
-  and its review, the planned clock tree, the +5 ps margins, sign-off,
-  hand-off and the release.
+- Release 1.2 (datasheet section 16): sign-off misses port register skew
+  on run r34 (58.7 ps against 46.9 ps at SS, one register behind a late
+  gated subtree), so the release run, its hand-off and the tag v1.2 are
+  not done. The power goal (37.45 mW on r34), the margins (+22.2 ps and
+  +9.3 ps) and the abstract's equality were met on that run.
+- Sign-off's rtl check could not pair the registers of the RTL and the
+  netlist with the destination converter's term registers gated (runs r31
+  and r33); those registers run on the free clock since commit 18a76ca
+  and the check passes. The cause inside the check is not known, so
+  another gate could bring the failure back.
+- `make clock-figures` counted port registers without the scan ports
+  until this commit: on run r34 it counted 2,515 core_clk registers
+  against sign-off's 2,524 and missed the failing one, the last flop of
+  scan chain 2. With the scan ports it counts 2,525 on the tree stage of
+  the same netlist; the one register more than sign-off is not traced.
 - The baseline run r28 does not sign off. Hold at FF misses by 1.2 ps on
   `fab_arready` to `mover.spare_valid`, where the flow's ECO had claimed
   +9.6 ps. Sign-off timed that input against the register nearest the mean
