@@ -944,9 +944,14 @@ Balance. A gate's subtree has fewer levels than the ungated tree, so its
 registers are clocked early. Each gate whose registers' mean arrival at
 SS is more than 12 ps before its clock's mean register arrival gets delay
 buffers (BUFx4f, about 16 ps each at SS) in front of its clock pin, one
-for each 16 ps of the gap and at most three. This holds port register
-skew, the spread of the registers on port paths about the mean, under
-release 1.1's 41.7 ps. The gated read registers that take the SRAM read
+for each 16 ps of the gap and at most three. The tree builder may also
+feed a gate through delay buffers of its own, which can make its subtree
+late: a gate with a register on a port path (scan_in and scan_out
+included) more than 30 ps after its clock's mean at SS has its clock pin
+moved up its feed, to the buffer-fed net whose arrival brings its
+registers' mean nearest the clock's, before the early gates are delayed.
+This holds port register skew, the spread of the registers on port paths
+about the mean, under release 1.1's 41.7 ps. The gated read registers that take the SRAM read
 data are then held at or after the SRAM read clocks at SS, by delay buffers
 in front of their gate should they lead.
 

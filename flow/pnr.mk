@@ -83,7 +83,8 @@ PLACE_SETTINGS = $(PLACE_DENSITY) $(TIMING_DRIVEN) $(ROUTABILITY_DRIVEN) $(MIN_R
 
 STAGE_SCRIPTS = $(addprefix flow/scripts/,libraries.tcl constraints.tcl stage_setup.tcl)
 
-CTS_INPUTS   = $(RESULTS_DIR)/3_place.stamp $(SDC_FILE) $(SRAM_VIEWS) $(STAGE_SCRIPTS) flow/scripts/cts.tcl
+CTS_INPUTS   = $(RESULTS_DIR)/3_place.stamp $(SDC_FILE) $(SRAM_VIEWS) $(STAGE_SCRIPTS) flow/scripts/cts.tcl \
+               flow/scripts/port_registers.tcl
 GRT_INPUTS   = $(RESULTS_DIR)/4_cts.stamp $(SDC_FILE) $(STAGE_SCRIPTS) flow/scripts/grt.tcl
 ROUTE_INPUTS = $(RESULTS_DIR)/5_1_grt.stamp $(SDC_FILE) $(STAGE_SCRIPTS) flow/scripts/route.tcl
 ECO_INPUTS   = $(RESULTS_DIR)/5_route.stamp $(SDC_FILE) $(STAGE_SCRIPTS) flow/scripts/eco.tcl

@@ -40,46 +40,7 @@ proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
 
-# Registers on port paths: from an input through logic to a register's
-# data pin, or from a register through logic to an output
-proc port_registers {block} {
-  set found [dict create]
-  foreach bterm [$block getBTerms] {
-    set port [$bterm getName]
-    if {$port eq "scan_en" || [$bterm getSigType] ne "SIGNAL"} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [get_clocks -quiet $port]]} continue
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set todo [list $net]
-    set seen [dict create]
-    while {[llength $todo]} {
-      set next {}
-      foreach net $todo {
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          set master [[$inst getMaster] getName]
-          if {[[$inst getMaster] isBlock] || [string match ICG* $master]} continue
-          set register [regexp {^(DFF|SDF)} $master]
-          if {$input && [$iterm isInputSignal]} {
-            if {$register} { dict set found [$inst getName] $port; continue }
-            foreach out [$inst getITerms] {
-              if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
-            }
-          } elseif {!$input && [$iterm isOutputSignal]} {
-            if {$register} { dict set found [$inst getName] $port; continue }
-            foreach in [$inst getITerms] {
-              if {[$in isInputSignal] && [$in getNet] ne "NULL"} { lappend next [$in getNet] }
-            }
-          }
-        }
-      }
-      set todo $next
-    }
-  }
-  return $found
-}
+source [file join $script_dir .. flow scripts port_registers.tcl]
 
 set ports [port_registers $block]
 if {![dict size $ports]} {

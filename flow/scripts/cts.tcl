@@ -7,6 +7,7 @@ set results_dir $::env(RESULTS_DIR)
 
 read_db $results_dir/3_place.odb
 source $script_dir/stage_setup.tcl
+source $script_dir/port_registers.tcl
 read_constraints $::env(SDC_FILE)
 
 set block [ord::get_db_block]
@@ -348,13 +349,16 @@ set gate_early_ps  12.0
 set gate_step_ps   16.0
 set gate_delay_max 3
 
-# {gate {offset count}}: the mean arrival at SS of the registers behind each
-# clock gate of the clock, in ps from the mean of all its registers
-proc gate_offsets {clock} {
+# {gate {offset count port_latest}}: the mean arrival at SS of the
+# registers behind each clock gate of the clock, in ps from the mean of all
+# its registers, and the latest of those among them that are on port paths
+# (dict ports), or "none"
+proc gate_offsets {clock {ports {}}} {
   lassign [::clock_arrival::measure $clock] name pins means
   set mean [dict get $means ss]
   set sums [dict create]
   set counts [dict create]
+  set latest [dict create]
   dict for {pin corners} $pins {
     set iterm [sta::sta_to_db_pin $pin]
     set driver [driver_of [clock_origin [$iterm getNet]]]
@@ -363,13 +367,106 @@ proc gate_offsets {clock} {
     dict incr counts $gate
     set offset [expr {[dict get $corners ss] - $mean}]
     dict set sums $gate [expr {([dict exists $sums $gate] ? [dict get $sums $gate] : 0.0) + $offset}]
+    if {[dict exists $ports [[$iterm getInst] getName]]} {
+      dict set latest $gate [expr {[dict exists $latest $gate] ? max([dict get $latest $gate], $offset) : $offset}]
+    }
   }
   set offsets [dict create]
   dict for {gate count} $counts {
-    dict set offsets $gate [list [sta::time_sta_ui [expr {[dict get $sums $gate] / $count}]] $count]
+    set port_latest [expr {[dict exists $latest $gate] ? [sta::time_sta_ui [dict get $latest $gate]] : "none"}]
+    dict set offsets $gate [list [sta::time_sta_ui [expr {[dict get $sums $gate] / $count}]] $count $port_latest]
   }
   return $offsets
 }
+
+# Later subtrees. The tree builder balances each gate's subtree against
+# the rest with delay buffers of its own (delaybuf_*) in front of the gate,
+# on its own estimate before the leaves are resized here. On run r34 the
+# write stage's copy gate was fed through four of them and a leaf, and its
+# registers came up to 58.7 ps after core_clk's mean at SS on the routed
+# database; the last of them ends a scan chain, so it is on a port path,
+# and sign-off holds such registers within 46.9 ps of the mean (the tree
+# stage's estimate read 56.2 ps). A gate with a register on a port path
+# more than port_late_ps after its clock's mean at SS has its clock pin
+# moved up its feed, through buffers only, to the net whose arrival brings
+# its registers' mean nearest the clock's; buffers left with no load go.
+# This is done once: moving every late gate, in rounds, put 64 gates on the
+# trunk nets, whose added wire made their other subtrees late in turn. A
+# gate that comes out early gets delay buffers in the next step.
+set port_late_ps 30.0
+set ports [port_registers $block]
+
+# Clock arrival at SS of an instance pin, in ps
+proc pin_arrival_ss {clock iterm} {
+  set pin [lindex [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] 0]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $arrivals $clock ss]]
+}
+
+# {net arrival}: each net up the pin's feed through buffers, with the
+# arrival at SS at the input of the buffer that it drives on the way
+proc feed_nets {clock iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    lappend nets [list $net [pin_arrival_ss $clock $input]]
+  }
+  return $nets
+}
+
+# Buffers whose output net is left with no load go, up the feed
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} return
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} return
+    set inst [$driver getInst]
+    set up [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $up
+  }
+}
+
+set gate_moves 0
+foreach clock {core_clk cfg_clk} {
+  dict for {gate entry} [gate_offsets $clock $ports] {
+    lassign $entry offset count port_latest
+    if {$port_latest eq "none" || $port_latest <= $port_late_ps} continue
+    set clock_pin [[$block findInst $gate] findITerm CLK]
+    set now [pin_arrival_ss $clock $clock_pin]
+    set best ""
+    set best_offset $offset
+    foreach entry [feed_nets $clock $clock_pin] {
+      lassign $entry net arrival
+      set predicted [expr {$offset - ($now - $arrival)}]
+      if {abs($predicted) < abs($best_offset)} {
+        set best $net
+        set best_offset $predicted
+      }
+    }
+    if {$best eq ""} {
+      puts [format "cts: %s %s, %d registers %.1f ps after the mean at ss, port register %.1f, left" \
+              $clock $gate $count $offset $port_latest]
+      continue
+    }
+    puts [format "cts: %s %s, %d registers %.1f ps after the mean at ss, port register %.1f, moved to %s (%.1f ps predicted)" \
+            $clock $gate $count $offset $port_latest [$best getName] $best_offset]
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    remove_unloaded $old_net
+    incr gate_moves
+  }
+}
+estimate_parasitics -placement
+puts "cts: $gate_moves late clock gates moved up their feed"
 
 set gate_delays 0
 foreach clock {core_clk cfg_clk} {
@@ -486,6 +583,22 @@ for {set index 0} {$index < 8} {incr index} {
   estimate_parasitics -placement
 }
 puts "cts: $read_delays delay buffers in front of the read gate"
+
+# The port registers' spread about each clock's mean at SS, for the record
+foreach clock {core_clk cfg_clk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [dict get $means ss]
+  set low 1.0
+  set high -1.0
+  dict for {pin corners} $pins {
+    if {![dict exists $ports [[[sta::sta_to_db_pin $pin] getInst] getName]]} continue
+    set offset [expr {[dict get $corners ss] - $mean}]
+    set low [expr {min($low, $offset)}]
+    set high [expr {max($high, $offset)}]
+  }
+  puts [format "cts: %s port registers %.1f to %.1f ps about the mean at ss" \
+          $clock [sta::time_sta_ui $low] [sta::time_sta_ui $high]]
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair at SS and FF
