@@ -84,8 +84,17 @@ port register skew at SS, 58.7 ps against 46.9 ps, on one register
 whose clock pin the tree builder feeds through a chain of its own delay
 buffers. The tree stage's gate balance delayed only early subtrees.
 
-Open: late gated subtrees (P5), the release run, the tag v1.2 and the
-record of `runs/signoff.csv`. See "Closed and open" below.
+Commit 05cd874 moves the clock pin of a gate whose port-path registers
+come more than 30 ps after the mean up its feed on the tree stage
+(datasheet section 16.2). On this netlist's placement it moved the write
+stage's copy gate and the mover's tile gate, and core_clk port register
+skew on the tree stage's estimate fell from 56.2 to 24.0 ps at SS
+(`make clock-figures` on the tree stage of a build of 05cd874 in the
+working folder, not a recorded run). Run r35, `make signoff` from a clean
+clone of 05cd874, is the release run of that change.
+
+Open: sign-off of release 1.2 (run r35), its hand-off, the tag v1.2 and
+the record of `runs/signoff.csv`. See "Closed and open" below.
 
 ## Releases
 
