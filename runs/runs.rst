@@ -379,3 +379,23 @@ tie cells spread.
      - 0
      - 7,485.9
      - r30_gated_builds.rst
+   * - r35
+     - 05cd874
+     - late gates moved up their feed on the tree stage; routed port register skew 23.4 ps at SS on the flow's extraction; the ECO stage's route stopped on DRT-1231 and routed again; stopped in the ECO stage's second routing attempt (DRT-1231 again), no verdict
+     - +12.6
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 7,465.0
+     - r35_release_candidate.rst
+   * - r35b
+     - 05cd874
+     - diagnostic: r35's detailed-route database in place of its ECO stage's, `make signoff`; SIGNOFF FAIL on record alone (power 37.45 mW against the recorded 43.25); clocks passed, port register skew 23.4 ps; every own check passed
+     - +10.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 7,465.0
+     - r35_release_candidate.rst
