@@ -288,7 +288,7 @@ following table.
      - Port register skew is 41.7 of 46.9 ps. New gates and smaller leaves change the arrivals, and the SRAM clock pins hang on the nearest ungated BUFx12f leaf, which may be far away once the read registers are gated (70 to 74 ps of slew at SS on run r10).
      - The gated subtrees are balanced against the port registers and SRAM clock pins, the SRAM clock pins get leaves of their own, port skew stays at or under 41.7 ps, and the integration notes give the new insertion delay.
      - Sign-off's clock checks, and a record of port skew, SRAM clock pin slew and the SRAM-to-read-register skew
-     - open: the SRAM leaves are in (commit 5128a87, SRAM clock pin slew at most 26.5 ps on r34) and early gated subtrees get delay buffers (commit 5d4923a), but on run r34 one register behind the late subtree of the write stage's copy gate, the end of a scan chain, was 58.7 ps after the mean at SS, and sign-off's clock check failed
+     - open: the SRAM leaves are in (commit 5128a87, SRAM clock pin slew at most 26.5 ps on r34) and early gated subtrees get delay buffers (commit 5d4923a), but on run r34 one register behind the late subtree of the write stage's copy gate, the end of a scan chain, was 58.7 ps after the mean at SS, and sign-off's clock check failed; commit 05cd874 moves the clock pin of a gate with a late port-path register up its feed, and on the diagnostic run r35b sign-off's clock check passed with 23.4 ps of port register skew at SS (``runs/r35_release_candidate.rst``); it stays open until a release run shows it
 
 The RTL change of commit 9a09b29 was reviewed by one reviewer who got only
 the requirements, plan section 13 and the changed RTL. The reviewer

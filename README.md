@@ -86,15 +86,23 @@ buffers. The tree stage's gate balance delayed only early subtrees.
 
 Commit 05cd874 moves the clock pin of a gate whose port-path registers
 come more than 30 ps after the mean up its feed on the tree stage
-(datasheet section 16.2). On this netlist's placement it moved the write
-stage's copy gate and the mover's tile gate, and core_clk port register
-skew on the tree stage's estimate fell from 56.2 to 24.0 ps at SS
-(`make clock-figures` on the tree stage of a build of 05cd874 in the
-working folder, not a recorded run). Run r35, `make signoff` from a clean
-clone of 05cd874, is the release run of that change.
+(datasheet section 16.2). On this netlist it moved the write stage's copy
+gate and the mover's tile gate. Run r35, `make signoff` from a clean
+clone of 05cd874, routed with core_clk port register skew of 23.4 ps at
+SS (flow extraction), but its ECO stage's router stopped twice on
+DRT-1231 and the run was stopped without a verdict. Run r35b, a
+diagnostic that signed off r35's detailed-route database in place of the
+ECO stage's, failed only the record check (power 37.45 mW against the
+43.25 mW that `runs/signoff.csv` holds from release 1.0): clocks passed
+with 23.4 ps of port register skew, setup was +10.9 ps at SS and hold
++4.4 ps at FF, and every own check passed
+(`runs/r35_release_candidate.rst`). Hold is 0.6 ps under the flow's +5 ps
+target there, which the ECO stage is to meet, so r35b is no release run.
 
-Open: sign-off of release 1.2 (run r35), its hand-off, the tag v1.2 and
-the record of `runs/signoff.csv`. See "Closed and open" below.
+Open: a release run of 05cd874 (or a later commit) that completes: SIGNOFF
+PASS from `make signoff SIGNOFF_FLAGS=--record` in a clean clone, its
+hand-off, the renewed `runs/signoff.csv`, the tag v1.2 and the integration
+notes' release 1.2 figures. See "Closed and open" below.
 
 ## Releases
 
@@ -246,11 +254,19 @@ Closed:
   flow's `scan_en` multicycle, timed for real by sign-off's shift mode.
 
 Open, and weaknesses:
-- Release 1.2 (datasheet section 16): sign-off misses port register skew
-  on run r34 (58.7 ps against 46.9 ps at SS, one register behind a late
-  gated subtree), so the release run, its hand-off and the tag v1.2 are
-  not done. The power goal (37.45 mW on r34), the margins (+22.2 ps and
-  +9.3 ps) and the abstract's equality were met on that run.
+- Release 1.2 (datasheet section 16): no whole sign-off of a flow's own
+  final database has passed yet. Run r34 (18a76ca) missed port register
+  skew (58.7 ps against 46.9 ps at SS, the last flop of scan chain 2
+  behind a late gated subtree); commit 05cd874 moves such gates, and the
+  diagnostic r35b passed every check but record on its detailed-route
+  database (23.4 ps), while the release run r35 was stopped in its ECO
+  stage. The release run, its hand-off, the tag v1.2 and the renewed
+  `runs/signoff.csv` are not done. The power goal (37.45 mW on r34 and
+  r35b) and the abstract's equality (r34) were met.
+- The ECO stage's router stopped on DRT-1231 twice in one round on run
+  r35 (a blend digit flop's D and a source delay flop's SI), each stop a
+  routing attempt of 30 to 45 minutes; the stage routes again, and falls
+  back to a full reroute, but nothing bounds its time.
 - Sign-off's rtl check could not pair the registers of the RTL and the
   netlist with the destination converter's term registers gated (runs r31
   and r33); those registers run on the free clock since commit 18a76ca
