@@ -108,3 +108,8 @@ drain models with a core_clk insertion of 257.3 ps at SS (clock to output
 is 0.6 ps under the flow's +5 ps target, which the ECO stage of r35 was
 to meet; r35b is therefore no release run. `runs/r35b_final.png` is its
 routed layout.
+
+`make handoff` in r35b's folder then passed (618 s): every view was
+written and checked, the hand-off SDCs timed as the project SDC, the LEF
+check passed, and `scripts/compare_lef.py` found its 7,813 statements and
+965 pins equal to release 1.1's abstract in ``flow/handoff/released.lef``.
