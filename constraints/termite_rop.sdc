@@ -53,16 +53,16 @@ set_timing_derate -late  -net_delay  1.05
 
 # The flow holds scan_en at 0 until the clock tree is built, so placement
 # optimises the functional paths, and leaves it free afterwards, so that
-# shift paths get their hold repair too. Sign-off holds it in each mode.
+# shift paths get their hold repair too. Sign-off holds it at 0 in func
+# mode. In shift mode it is left free: scan_en switches between shift and
+# capture cycles at the shift clock, so its net into every scan flop's SE
+# pin and every clock gate's test enable is timed from its port, with the
+# scan ports' 30% outside budget, for setup and hold, together with the
+# shift paths (SE at 1) and the capture paths (SE at 0) at 100 MHz.
 if {$mode eq "func" || ($mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built))} {
   # Functional mode: scan flops take their data input and clock gates
   # follow their enables.
   set_case_analysis 0 [get_ports scan_en]
-}
-if {$mode eq "shift"} {
-  # Shift mode: scan flops take their scan input and clock gates are held
-  # open, so every flop shifts on each clock edge.
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # ============================================================================

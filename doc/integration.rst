@@ -218,7 +218,10 @@ length returns ``scan_in`` inverted at ``scan_out``.
 Shift runs both clocks at 100 MHz with ``scan_en`` high. ``scan_en`` is
 also the test enable of every clock gate, so the gated clocks run during
 shift. In functional mode ``scan_en`` must be held low. In shift, every
-port has 30% of the 10 ns period outside the block.
+port has 30% of the 10 ns period outside the block. ``scan_en`` may change
+between shift and capture cycles of the 100 MHz clocks: it is timed from
+its port, with that budget, into every scan flop and clock gate, for setup
+and hold.
 
 8. Supplies and IR Drop
 =======================

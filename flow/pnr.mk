@@ -36,7 +36,10 @@ MIN_CLOCK_ROUTING_LAYER ?= M4
 MAX_ROUTING_LAYER       ?= M7
 TOP_SUPPLY_LAYER        ?= M9
 GRT_SETUP_MARGIN_PS     ?= 15
-GRT_HOLD_MARGIN_PS      ?= 10
+# Detailed routing took 6.3 ps of FF hold off the global route's +10.7 ps
+# on run r35, leaving +4.4 ps against the flow's +5 ps target, so the
+# global route stage repairs hold to 15 ps
+GRT_HOLD_MARGIN_PS      ?= 15
 
 OPENROAD_THREADS := 8
 OPENROAD         ?= openroad

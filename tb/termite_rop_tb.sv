@@ -56,6 +56,7 @@ module termite_rop_tb;
   string  case_name = "";
   string  cases_dir = "tests/cases";
   int     seed      = 1;
+  int     lanes     = 4;
   longint cycle     = 0;
   longint cycle_limit = 200000;
   int     error_count = 0;
@@ -1042,11 +1043,13 @@ module termite_rop_tb;
   endfunction
 
   // Quads marked in the case must be accepted one per cycle when the input
-  // is offered without gaps. A run of marked quads that spans a tile switch
-  // checks that no quad waits for a quad to its site on the other buffer.
+  // is offered without gaps, and at LANES/4 of that rate with fewer lanes
+  // (+lanes). A run of marked quads that spans a tile switch checks that no
+  // quad waits for a quad to its site on the other buffer.
   task automatic check_windows();
-    int first;
-    int windows;
+    int     first;
+    int     windows;
+    longint allowed;
 
     first   = -1;
     windows = 0;
@@ -1057,9 +1060,10 @@ module termite_rop_tb;
         windows = windows + 1;
         $display("window of quads %0d to %0d accepted in %0d cycles", first, index - 1,
                  accept_cycle[index - 1] - accept_cycle[first] + 1);
-        if (accept_cycle[index - 1] - accept_cycle[first] != longint'(index - 1 - first)) begin
+        allowed = (longint'(index - 1 - first) * 4 + lanes - 1) / lanes;
+        if (accept_cycle[index - 1] - accept_cycle[first] > allowed) begin
           fail($sformatf("quads %0d to %0d accepted in %0d cycles, specified %0d", first, index - 1,
-                         accept_cycle[index - 1] - accept_cycle[first] + 1, index - first));
+                         accept_cycle[index - 1] - accept_cycle[first] + 1, allowed + 1));
         end
         first = -1;
       end
@@ -1874,6 +1878,7 @@ module termite_rop_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
     void'($value$plusargs("cases_dir=%s", cases_dir));
     if (!$value$plusargs("case=%s", case_name)) begin
       case (test_name)

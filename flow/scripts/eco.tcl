@@ -166,12 +166,15 @@ proc clock_nets {} {
 # caught, the signal nets of that pin's cell and of the cells around it
 # lose their wires, and routing starts again. Should it still stop, the
 # Makefile runs the stage again with ECO_FULL_REROUTE=1, and every signal
-# net is routed again on its global route guides.
+# net is routed again on its global route guides. Each stop costs a whole
+# routing attempt (30 to 45 minutes on run r35, whose second attempt
+# stopped again on another pin), so one retry is made before the full
+# reroute, which bounds the stage's time.
 set eco_full_reroute [expr {[info exists ::env(ECO_FULL_REROUTE)] && $::env(ECO_FULL_REROUTE) eq "1"}]
 
 proc route_eco {drc_report} {
   set block [ord::get_db_block]
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
+  for {set attempt 0} {$attempt < 2} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
     set text [utl::teeStringEnd]

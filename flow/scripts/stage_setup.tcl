@@ -67,9 +67,10 @@ proc swap_gate_vt {margin_ps} {
 # The SDC leaves scan_en free once the tree is built, so that shift paths
 # get their hold repair, but then times it at the functional period into
 # every scan flop and clock gate. Sign-off holds it at 0 in func mode and
-# times it at 100 MHz in shift mode, so the flow gives its setup ten cycles
-# of the capturing clock, at least the shift period, and keeps its hold
-# check at the same capture edge.
+# times it from its port at 100 MHz in shift mode, where it is left free,
+# so the flow gives its setup ten cycles of the capturing clock (9.38 ns,
+# against sign-off's 10 ns period less the 3 ns outside budget) and keeps
+# its hold check at the same capture edge, as sign-off's shift mode does.
 proc read_tree_constraints {} {
   set ::clock_tree_built 1
   read_constraints $::env(SDC_FILE)
