@@ -19,6 +19,9 @@ module destination_converter
   input  logic [LANES-1:0][9:0]  luma,
   input  logic [9:0]             cb,
   input  logic [9:0]             cr,
+  // Lanes whose quad's chroma was at cb and cr a cycle earlier, where a
+  // beat carries two quads (LANES = 3)
+  input  logic [LANES-1:0]       previous,
 
   // Cycle 5, blue green red
   output logic [LANES-1:0][29:0] colour
@@ -190,6 +193,32 @@ module destination_converter
     chroma_carry <= {blue_carry, green_carry, red_carry};
   end
 
+  // Where a beat carries two quads, the lanes of the quad that started a
+  // beat earlier take its chroma terms, kept one cycle more
+  logic [LANES-1:0][2:0][WIDTH-1:0] lane_chroma_sum;
+  logic [LANES-1:0][2:0][WIDTH-1:0] lane_chroma_carry;
+
+  if (4 % LANES != 0) begin : shared_beats
+    logic [2:0][WIDTH-1:0] previous_sum;
+    logic [2:0][WIDTH-1:0] previous_carry;
+    logic [LANES-1:0]      lane_previous;
+
+    always_ff @(posedge term_clock) begin
+      previous_sum   <= chroma_sum;
+      previous_carry <= chroma_carry;
+      lane_previous  <= previous;
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : lane_chroma
+      assign lane_chroma_sum[lane]   = lane_previous[lane] ? previous_sum : chroma_sum;
+      assign lane_chroma_carry[lane] = lane_previous[lane] ? previous_carry : chroma_carry;
+    end
+  end
+  else begin : one_quad
+    assign lane_chroma_sum   = {LANES{chroma_sum}};
+    assign lane_chroma_carry = {LANES{chroma_carry}};
+  end
+
   // ==========================================================================
   // Cycle 4
   // ==========================================================================
@@ -202,7 +231,7 @@ module destination_converter
       logic [WIDTH-1:0]      total;
       logic [9:0]            value;
 
-      assign rows = {luma_term[lane], chroma_carry[channel], chroma_sum[channel]};
+      assign rows = {luma_term[lane], lane_chroma_carry[lane][channel], lane_chroma_sum[lane][channel]};
 
       carry_save_tree #(.WIDTH(WIDTH), .ROWS(3)) tree (
         .rows  (rows),

@@ -18,6 +18,9 @@ module forward_converter
   // Cycle 7, blue green red, zero for uncovered pixels
   input  logic [LANES-1:0][29:0] colour,
   input  logic                   beat_first,
+  // Lanes of the quad that ends in this beat, where a beat carries two
+  // quads (LANES = 3)
+  input  logic [LANES-1:0]       closing,
   input  logic [1:0]             uncovered,
   input  logic [9:0]             cb_stored,
   input  logic [9:0]             cr_stored,
@@ -149,11 +152,14 @@ module forward_converter
   end
 
   // Sums of R, G and B over the covered pixels of the quad. With fewer
-  // lanes the later beats add to the sum of the earlier ones.
+  // lanes the later beats add to the sum of the earlier ones. Where a beat
+  // carries two quads, the closing lanes complete the sum of the quad that
+  // ends in the beat, and the other lanes start the next quad's sum.
   localparam int SUM_ROWS = BEATS == 1 ? LANES : LANES + 1;
 
   logic [2:0][11:0] colour_total;
   logic [2:0][11:0] colour_sum;
+  logic [2:0][11:0] opening_sum;
 
   for (genvar channel = 0; channel < 3; channel++) begin : channel_sum
     logic [SUM_ROWS-1:0][11:0] rows;
@@ -161,11 +167,19 @@ module forward_converter
     logic [11:0]               carry;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : lane_value
-      assign rows[lane] = 12'(colour[lane][10 * channel +: 10]);
+      if (4 % LANES != 0) begin : closing_lane
+        assign rows[lane] = closing[lane] ? 12'(colour[lane][10 * channel +: 10]) : 12'd0;
+      end
+      else begin : every_lane
+        assign rows[lane] = 12'(colour[lane][10 * channel +: 10]);
+      end
     end
 
-    if (BEATS > 1) begin : earlier_beats
+    if (BEATS > 1 && 4 % LANES == 0) begin : earlier_beats
       assign rows[LANES] = beat_first ? 12'd0 : colour_sum[channel];
+    end
+    else if (BEATS > 1) begin : opened_quad
+      assign rows[LANES] = opening_sum[channel];
     end
 
     carry_save_tree #(.WIDTH(12), .ROWS(SUM_ROWS)) tree (
@@ -180,6 +194,40 @@ module forward_converter
       .carry_in (1'b0),
       .sum      (colour_total[channel])
     );
+  end
+
+  // The first pixels of a quad that starts in a beat shared with another
+  if (4 % LANES != 0) begin : opening_sums
+    for (genvar channel = 0; channel < 3; channel++) begin : opening_channel
+      logic [LANES-1:0][11:0] rows;
+      logic [11:0]            sum;
+      logic [11:0]            carry;
+      logic [11:0]            total;
+
+      for (genvar lane = 0; lane < LANES; lane++) begin : lane_value
+        assign rows[lane] = closing[lane] ? 12'd0 : 12'(colour[lane][10 * channel +: 10]);
+      end
+
+      carry_save_tree #(.WIDTH(12), .ROWS(LANES)) tree (
+        .rows  (rows),
+        .sum   (sum),
+        .carry (carry)
+      );
+
+      prefix_adder #(.WIDTH(12)) adder (
+        .first    (sum),
+        .second   (carry),
+        .carry_in (1'b0),
+        .sum      (total)
+      );
+
+      always_ff @(posedge sum_clock) begin
+        opening_sum[channel] <= total;
+      end
+    end
+  end
+  else begin : no_opening
+    assign opening_sum = '0;
   end
 
   // One copy of the sums for each chroma tree, to hold their fanout near 24

@@ -49,8 +49,8 @@ module hazard_tracker #(
   output logic [9 + (4 + LANES - 1) / LANES:2] stage_valid
 );
 
-  // A quad spends one cycle per beat in the lane units, so its write comes
-  // BEATS - 1 cycles later than at four lanes.
+  // With fewer lanes a quad's pixels take two beats of the lane units, so
+  // its write comes one cycle later than at four lanes.
   localparam int BEATS       = (4 + LANES - 1) / LANES;
   localparam int WRITE_STAGE = 9 + BEATS;
   localparam int STALL_LAST  = WRITE_STAGE - 2;
@@ -122,6 +122,29 @@ module hazard_tracker #(
 
   if (BEATS == 1) begin : every_cycle
     assign slot_free = 1'b1;
+  end
+  else if (4 % LANES != 0) begin : shared_beats
+    // The lanes take a quad's pixels in order, and a quad's first pixels
+    // take the lanes that the quad before it leaves free in its second
+    // beat. A quad issued now finds taken lanes of its first beat taken by
+    // the quad issued in the last cycle; it takes the other LANES - taken
+    // lanes, and the first 4 - LANES + taken lanes of the next beat. So 3
+    // quads issue in 4 cycles at LANES = 3.
+    logic [$clog2(LANES + 1)-1:0] taken;
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        taken <= '0;
+      end
+      else if (issue) begin
+        taken <= taken + ($clog2(LANES + 1))'(4 - LANES);
+      end
+      else begin
+        taken <= '0;
+      end
+    end
+
+    assign slot_free = taken < ($clog2(LANES + 1))'(LANES);
   end
   else begin : beat_spacing
     logic [$clog2(BEATS)-1:0] gap;

@@ -221,21 +221,41 @@ module pixel_pipeline #(
   logic [LANES-1:0][9:0]  lane_alpha;
   logic [LANES-1:0]       lane_covered;
 
+  // Where LANES does not divide 4 (LANES = 3), a beat can end one quad and
+  // start the next, so each lane carries its own quad's merge select and
+  // the units that work per quad learn which lanes end a quad
+  localparam bit SHARED_BEATS = 4 % LANES != 0;
+
+  logic [LANES-1:0] lane_merged;
+  logic [LANES-1:0] lane_previous;
+  logic [1:0]       closing_uncovered;
+  logic [9:0]       closing_cb;
+  logic [9:0]       closing_cr;
+
   lane_distributor #(.LANES(LANES)) distributor (
-    .clock        (clock),
-    .reset        (reset),
-    .read_valid   (read_valid),
-    .quad_luma    (fetched_luma),
-    .quad_colour  (fetched_colour),
-    .quad_alpha   (fetched_alpha),
-    .quad_covered (fetched_covered),
-    .beat_valid   (beat_valid),
-    .beat_first   (beat_first),
-    .beat_last    (beat_last),
-    .lane_luma    (lane_luma),
-    .lane_colour  (lane_colour),
-    .lane_alpha   (lane_alpha),
-    .lane_covered (lane_covered)
+    .clock             (clock),
+    .reset             (reset),
+    .read_valid        (read_valid),
+    .quad_luma         (fetched_luma),
+    .quad_colour       (fetched_colour),
+    .quad_alpha        (fetched_alpha),
+    .quad_covered      (fetched_covered),
+    .quad_merged       (fetched_merged),
+    .quad_uncovered    (fetched_uncovered),
+    .quad_cb           (fetched_cb),
+    .quad_cr           (fetched_cr),
+    .beat_valid        (beat_valid),
+    .beat_first        (beat_first),
+    .beat_last         (beat_last),
+    .lane_luma         (lane_luma),
+    .lane_colour       (lane_colour),
+    .lane_alpha        (lane_alpha),
+    .lane_covered      (lane_covered),
+    .lane_merged       (lane_merged),
+    .lane_previous     (lane_previous),
+    .closing_uncovered (closing_uncovered),
+    .closing_cb        (closing_cb),
+    .closing_cr        (closing_cr)
   );
 
   // Values that follow each beat
@@ -251,8 +271,8 @@ module pixel_pipeline #(
   // At four lanes each quad spends one cycle in each stage, and the
   // tracker's valid of the quad in cycle n opens the gates of the registers
   // that take it at the end of cycle n. The destination path opens only
-  // for a quad that reads. With fewer lanes a quad spends a cycle per beat
-  // in the lane units and the stage registers run on the free clock.
+  // for a quad that reads. With fewer lanes a quad spans two beats of the
+  // lane units and the stage registers run on the free clock.
   if (STAGE_GATES) begin : quad_valids
     assign stage_enable       = stage_valid[10:3];
     assign destination_enable = {stage_valid[4] && source_merged, stage_valid[3] && fetched_merged};
@@ -275,11 +295,16 @@ module pixel_pipeline #(
   logic [9:0] convert_cb;
   logic [9:0] convert_cr;
 
+  // The per-quad fields of the quad that ends in the beat: where a beat
+  // carries two quads, those of the quad fetched a cycle earlier
   pipeline_delay #(.WIDTH(23), .DEPTH(4), .GATED(STAGE_GATES)) convert_delay (
     .clock        (clock),
     .scan_enable  (scan_enable),
     .stage_enable (stage_enable[6:3]),
-    .in_value  ({beat_first, fetched_uncovered, fetched_cb, fetched_cr}),
+    .in_value  ({beat_first,
+                 SHARED_BEATS ? closing_uncovered : fetched_uncovered,
+                 SHARED_BEATS ? closing_cb : fetched_cb,
+                 SHARED_BEATS ? closing_cr : fetched_cr}),
     .out_value ({convert_first, convert_uncovered, convert_cb, convert_cr})
   );
 
@@ -295,6 +320,43 @@ module pixel_pipeline #(
     .out_value ({write_beat_valid, write_beat_first, write_beat_last})
   );
 
+  // Lanes that end a quad, for the chroma sums in cycle 7 and the write
+  // stage's assembly in cycle 9, and each lane's merge select in cycle 4
+  logic [LANES-1:0] convert_closing;
+  logic [LANES-1:0] write_closing;
+  logic [LANES-1:0] source_lane_merged;
+
+  if (SHARED_BEATS) begin : shared_beats
+    pipeline_delay #(.WIDTH(LANES), .DEPTH(4)) closing_delay (
+      .clock        (clock),
+      .scan_enable  (scan_enable),
+      .stage_enable ('1),
+      .in_value     (lane_previous),
+      .out_value    (convert_closing)
+    );
+
+    pipeline_delay #(.WIDTH(LANES), .DEPTH(2)) write_closing_delay (
+      .clock        (clock),
+      .scan_enable  (scan_enable),
+      .stage_enable ('1),
+      .in_value     (convert_closing),
+      .out_value    (write_closing)
+    );
+
+    pipeline_delay #(.WIDTH(LANES), .DEPTH(1)) merged_delay (
+      .clock        (clock),
+      .scan_enable  (scan_enable),
+      .stage_enable ('1),
+      .in_value     (lane_merged),
+      .out_value    (source_lane_merged)
+    );
+  end
+  else begin : one_quad_per_beat
+    assign convert_closing    = '0;
+    assign write_closing      = '0;
+    assign source_lane_merged = '0;
+  end
+
   // ==========================================================================
   // Destination conversion, cycles 3 and 4
   // ==========================================================================
@@ -305,10 +367,11 @@ module pixel_pipeline #(
     .clock        (clock),
     .scan_enable  (scan_enable),
     .stage_enable (destination_enable),
-    .luma   (lane_luma),
-    .cb     (fetched_cb),
-    .cr     (fetched_cr),
-    .colour (destination_colour)
+    .luma         (lane_luma),
+    .cb           (fetched_cb),
+    .cr           (fetched_cr),
+    .previous     (lane_previous),
+    .colour       (destination_colour)
   );
 
   // ==========================================================================
@@ -323,7 +386,7 @@ module pixel_pipeline #(
       .scan_enable  (scan_enable),
       .stage_enable (stage_enable[6:4]),
       .alpha       (source_alpha[lane]),
-      .merged      (source_merged),
+      .merged      (SHARED_BEATS ? source_lane_merged[lane] : source_merged),
       .covered     (source_covered[lane]),
       .source      (source_colour[lane]),
       .destination (destination_colour[lane]),
@@ -345,6 +408,7 @@ module pixel_pipeline #(
     .stage_enable (stage_enable[8:7]),
     .colour     (blended_colour),
     .beat_first (convert_first),
+    .closing    (convert_closing),
     .uncovered  (convert_uncovered),
     .cb_stored  (convert_cb),
     .cr_stored  (convert_cr),
@@ -364,6 +428,7 @@ module pixel_pipeline #(
     .beat_valid           (write_beat_valid),
     .beat_first           (write_beat_first),
     .beat_last            (write_beat_last),
+    .closing              (write_closing),
     .luma                 (converted_luma),
     .cb                   (converted_cb),
     .cr                   (converted_cr),

@@ -142,13 +142,13 @@ module read_stage #(
   // Read data register
   // ==========================================================================
 
-  // With fewer lanes the register holds the quad for all its beats, so its
-  // clock is gated by the issued quad
   // The quad's fields are registered when it leaves cycle 2. The read data
   // feed only the destination path, which an opaque quad leaves unused
   // (blend_channel takes a zero destination), so at four lanes they are
   // registered only for a quad that reads. With fewer lanes every register
-  // takes the quad whenever it is read, as the lanes take it beat by beat.
+  // takes the quad whenever it is read: at LANES = 2 the register holds it
+  // for both its beats, and at LANES = 3 the lane distributor keeps the
+  // pixels of its second beat, as the next quad can follow a cycle later.
   logic register_clock;
   logic read_clock;
 

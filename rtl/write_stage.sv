@@ -18,6 +18,9 @@ module write_stage #(
   input  logic                  beat_valid,
   input  logic                  beat_first,
   input  logic                  beat_last,
+  // Lanes of the quad that ends in this beat, where a beat carries two
+  // quads (LANES = 3)
+  input  logic [LANES-1:0]      closing,
   input  logic [LANES-1:0][9:0] luma,
   input  logic [9:0]            cb,
   input  logic [9:0]            cr,
@@ -44,6 +47,47 @@ module write_stage #(
   if (BEATS == 1) begin : whole_quad
     assign quad_luma = luma;
     assign load      = 1'b1;
+  end
+  else if (4 % LANES != 0) begin : shared_beats
+    // A quad spans two beats. The lanes of the beat before its last that
+    // follow those of the quad before it hold its first pixels, and the
+    // closing lanes of its last beat the rest: with n closing lanes,
+    // pixels 0 to 3 - n come from lanes n - 1 to LANES - 1 of the earlier
+    // beat.
+    logic [LANES-1:0][9:0]        held_luma;
+    logic [$clog2(LANES + 1)-1:0] count;
+
+    always_ff @(posedge clock) begin
+      if (beat_valid && beat_first) begin
+        held_luma <= luma;
+      end
+    end
+
+    always_comb begin
+      count = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (closing[lane]) begin
+          count = ($clog2(LANES + 1))'(lane + 1);
+        end
+      end
+    end
+
+    for (genvar pixel = 0; pixel < 4; pixel++) begin : assemble
+      logic [LANES:1][9:0] option;
+
+      for (genvar closing_lanes = 1; closing_lanes <= LANES; closing_lanes++) begin : by_count
+        if (pixel < 4 - closing_lanes) begin : earlier
+          assign option[closing_lanes] = held_luma[pixel + closing_lanes - 1];
+        end
+        else begin : last
+          assign option[closing_lanes] = luma[pixel - 4 + closing_lanes];
+        end
+      end
+
+      assign quad_luma[pixel] = option[count];
+    end
+
+    assign load = beat_valid && beat_last;
   end
   else begin : two_beats
     // Beat 0 carries pixels 0 to LANES - 1, and beat 1 the rest

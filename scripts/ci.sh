@@ -64,6 +64,7 @@ flow_branch() {
     openroad -python -exit scripts/check_floorplan_fault.py $placed/3_place.odb build/ci/notch_fault.odb &&
     ! openroad -exit -no_init -threads 4 -python scripts/check_floorplan.py build/ci/notch_fault.odb"
   step constraints_check_fails_on_bad_input tests/check_constraints_fault.sh $placed/3_place.odb
+  step scan_enable_timed_in_shift tests/check_scan_enable_timing.sh $placed/3_place.odb
   step flow_stops_on_bad_input tests/flow_stops_fault.sh build/termite_rop/1_synth.v
   step netlist_fanout_and_vt make -f scripts/checks.mk check-netlist CHECK_DB=$placed/3_place.odb
   step scan_shift make -f scripts/checks.mk check-scan CHECK_DB=$placed/3_place.odb

@@ -4,9 +4,9 @@
 # ============================================================================
 
 # The sign-off bench may not override parameters, so this test builds a
-# copy of the bench whose dut instance sets LANES, and runs it on the cases
-# that do not depend on the quad rate. The hazard run is left out because
-# its stall-window check measures the LANES = 4 rate of one quad a cycle.
+# copy of the bench whose dut instance sets LANES, and runs it with
+# +lanes=N, which holds the hazard run's acceptance windows to LANES/4 of
+# one quad a cycle.
 
 set -euo pipefail
 
@@ -18,7 +18,7 @@ mkdir -p "$out"
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
        $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-runs=("+test=random +seed=1" "+test=random +seed=2" "+test=extremes" "+test=revisit" "+test=errors")
+runs=("+test=random +seed=1" "+test=random +seed=2" "+test=extremes" "+test=revisit" "+test=errors" "+test=hazard")
 failed=0
 passed=0
 
@@ -34,7 +34,7 @@ for lanes in 2 3; do
 
   for run in "${runs[@]}"; do
     log="$out/lanes$lanes.${run//[ +=]/_}.log"
-    if timeout 120 "$out/obj$lanes/bench" $run +period_ns=0.938 > "$log" 2>&1 && grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
+    if timeout 120 "$out/obj$lanes/bench" $run +lanes=$lanes +period_ns=0.938 > "$log" 2>&1 && grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
       echo "PASS lanes=$lanes $run"
       passed=$((passed + 1))
     else
