@@ -92,17 +92,20 @@ Reset        Domain    Shortest pulse             Reset together with it
 ===========  ========  =========================  ============================
 core_rst_n   core_clk  4 core_clk cycles, clock   fabric read partner,
                        running                    compression block's drain
-                                                  receiver
+                                                  receiver, quad source of
+                                                  the render backend
 cfg_rst_n    cfg_clk   4 cfg_clk cycles, clock    AXI4-Lite master
                        running
 ===========  ========  =========================  ============================
 
-The two resets need no order. Either can be applied alone at any time, and
-at power-up they can be asserted and released in any order, as long as both
-clocks run while they are asserted. The partners in the table must be reset
-with the domain they face, because AXI4 requires both ends of a link to be
-reset together. The cycles in which the ports are held off during and after
-a reset are given in the Interface Specification, section 7.
+At power-up, core_rst_n is asserted before cfg_rst_n is released, and both
+clocks run while either reset is asserted. After that the two resets need
+no order, and either can be applied alone at any time. The partners in the
+table must be reset with the domain they face, because AXI4 requires both
+ends of a link to be reset together, and because quads pair with commands
+by order from a core reset on. The cycles in which the ports are held off
+during and after a reset are given in the Interface Specification, section
+7.
 
 After a core reset, software waits until CORE_RESET in STATUS reads 0
 before it writes a tile command, because commands are refused while the
@@ -110,7 +113,10 @@ core domain is in reset. Tiles that were in the buffers are lost and must be
 rendered again, and the quad source resumes with the first quad of the
 first command written after the reset. After a cfg reset, software writes
 the base addresses and the pitch again. Tiles already queued or in progress
-are not affected.
+are not affected. A TILE write cut by a cfg reset is either queued whole or
+has no effect, and software cannot tell the two outcomes apart. After a cfg
+reset that may have cut a TILE write, software therefore also resets the
+core domain before it writes the next command.
 
 4. Software Rules
 =================

@@ -217,9 +217,9 @@ The slave follows the AXI4-Lite protocol with the following behaviour.
 * The slave takes one write at a time. After a write is accepted,
   ``axil_awready`` and ``axil_wready`` stay low until its response has been
   taken, so the next write is accepted only after that.
-* The response of a register write follows its acceptance within a few
-  cycles. The response of a TILE write waits for the core domain's decision
-  (section 6.2).
+* ``axil_bvalid`` rises at the first cfg_clk edge after a write is
+  accepted. A TILE write with all four strobes set waits for the core
+  domain's decision instead (section 6.2).
 * The slave takes one read at a time. ``axil_arready`` is low while a read
   response is waiting. The read data and response are taken from the
   register at the edge at which the read address is accepted.
@@ -343,30 +343,32 @@ rows 2 sy and 2 sy + 1, which is the quad at ``quad_x`` = sx and ``quad_y``
 The registers are in the cfg domain at the byte offsets in the following
 table. The reset column gives the value after a cfg reset.
 
-======  ==============  ======  ===========  ================================
-Offset  Name            Access  Reset        Fields
-======  ==============  ======  ===========  ================================
-0x00    ID              RO      fixed        32'h5452_0101 in release 1.1,
-                                             32'h5452_0100 in release 1.0
-0x04    STATUS          RO/W1C  see 5.2      [0] IDLE, [1] CORE_RESET,
-                                             [2] FABRIC_ERROR (W1C),
-                                             [5:4] QUEUE_COUNT
-0x08    ERROR_TILE      RO      0            [7:0] tile column, [15:8] tile
-                                             row, [16] MULTIPLE (release 1.1
-                                             on, see 5.3)
-0x10    LUMA_BASE_LO    RW      0            [31:6] luma base address bits
-                                             31:6
-0x14    LUMA_BASE_HI    RW      0            [7:0] luma base address bits
-                                             39:32
-0x18    CHROMA_BASE_LO  RW      0            [31:6] chroma base address
-                                             bits 31:6
-0x1C    CHROMA_BASE_HI  RW      0            [7:0] chroma base address bits
-                                             39:32
-0x20    PITCH           RW      0            [15:6] pitch in bytes, bits
-                                             15:6
-0x24    TILE            WO      0            [7:0] tile column, [15:8] tile
-                                             row
-======  ==============  ======  ===========  ================================
+======  ==============  ==============  =======  ============================
+Offset  Name            Access          Reset    Fields
+======  ==============  ==============  =======  ============================
+0x00    ID              RO              fixed    32'h5452_0101 in release 1.1,
+                                                 32'h5452_0100 in release 1.0
+0x04    STATUS          RO/W1C          see 5.2  [0] IDLE, [1] CORE_RESET,
+                                                 [2] FABRIC_ERROR (W1C),
+                                                 [5:4] QUEUE_COUNT
+0x08    ERROR_TILE      RO              0        [7:0] tile column, [15:8]
+                                                 tile row, [16] MULTIPLE
+                                                 (release 1.1 on, see 5.3)
+0x10    LUMA_BASE_LO    RW              0        [31:6] luma base address
+                                                 bits 31:6
+0x14    LUMA_BASE_HI    RW              0        [7:0] luma base address
+                                                 bits 39:32
+0x18    CHROMA_BASE_LO  RW              0        [31:6] chroma base address
+                                                 bits 31:6
+0x1C    CHROMA_BASE_HI  RW              0        [7:0] chroma base address
+                                                 bits 39:32
+0x20    PITCH           RW              0        [15:6] pitch in bytes, bits
+                                                 15:6
+0x24    TILE            W, read         0        [7:0] tile column, [15:8]
+                        returns the              tile row
+                        last queued
+                        command (5.2)
+======  ==============  ==============  =======  ============================
 
 Accesses must be 32-bit aligned. A misaligned or unmapped access, a write to
 a read-only register, and a TILE write with strobes other than 1111 complete
@@ -387,7 +389,7 @@ Field          Meaning
 =============  ==============================================================
 IDLE           The tile queue is empty, no session is open, the pipeline and
                the skid buffer are empty, and the mover neither loads nor
-               drains.
+               drains. IDLE can read 0 or 1 while CORE_RESET is set.
 CORE_RESET     The core domain is in reset.
 FABRIC_ERROR   Sticky. Set by each tile that received a beat with a response
                other than OKAY, and cleared by writing 1 to bit 2.
@@ -424,7 +426,8 @@ Bits   Field        Meaning
 7:0    tile column  Column field of the TILE command of the first tile that
                     erred since FABRIC_ERROR was last clear.
 15:8   tile row     Row field of that command.
-16     MULTIPLE     Another tile erred while FABRIC_ERROR stayed set.
+16     MULTIPLE     A later load erred, of this tile or another, while
+                    FABRIC_ERROR stayed set.
 31:17  unused       Read as 0.
 =====  ===========  =========================================================
 
@@ -434,7 +437,7 @@ whose load erred, with MULTIPLE at 0. An error event while FABRIC_ERROR is
 set and not being cleared leaves the column and row as they are and sets
 MULTIPLE. While FABRIC_ERROR is set, ERROR_TILE therefore names the first
 erroneous tile since the last clear, and MULTIPLE shows whether a later
-tile erred as well. ERROR_TILE and FABRIC_ERROR change at the same edge, so
+load erred as well. ERROR_TILE and FABRIC_ERROR change at the same edge, so
 a read of ERROR_TILE that follows a read of STATUS with FABRIC_ERROR set
 names the tile that set the bit, until software clears it.
 
@@ -456,9 +459,12 @@ beat. Software uses the register as follows.
 
 * With MULTIPLE at 0, the named tile is the only one that erred since the
   last clear, and software renders that tile again.
-* With MULTIPLE at 1, more than one tile is bad and only the first is
+* With MULTIPLE at 1, more than one load erred and only the first is
   named, so software renders the whole pass again. A wrong base address is
   the usual cause, because it gives DECERR on every tile of the pass.
+
+ERROR_TILE holds the column and row only, so where a pass holds tiles of
+two frames at one position, software renders both again.
 
 Software reads ERROR_TILE and clears FABRIC_ERROR only while STATUS shows
 IDLE and before it writes the next TILE command, for example at the end of
@@ -473,6 +479,13 @@ Before software commands the named tile or the pass again, it must force a
 reload with a core reset (section 7.2), which empties both buffers. The
 core reset keeps FABRIC_ERROR and ERROR_TILE, so software can read them
 and clear FABRIC_ERROR as above before or after it.
+
+The erroneous tile still drains and is written back. Software therefore
+restores the tile's destination in memory to its content from before the
+pass, after the compression block has written the tile back, and only then
+renders it again. A tile rendered again on its written-back result gets
+its quads applied twice. The same holds for every tile of a pass rendered
+again with MULTIPLE at 1.
 
 6. Ordering and Collisions
 ==========================
@@ -525,7 +538,7 @@ Fabric error                          Beat written as received, tile
 Fabric error during a clear           The error wins. FABRIC_ERROR stays set,
                                       and ERROR_TILE names the new tile with
                                       MULTIPLE at 0 (section 5.3).
-Two erroneous tiles before a clear    ERROR_TILE keeps the first tile's
+Two erroneous loads before a clear    ERROR_TILE keeps the first load's
                                       column and row, and the second sets
                                       MULTIPLE (section 5.3).
 Fabric error during a core reset      A cut load reports nothing. A load
@@ -550,26 +563,57 @@ registers as they stand.
 A read and a write that are in progress together are not ordered. A read of
 the register being written returns either the old or the new value. A read
 accepted after the write's response has been sent returns the new value.
-The core-domain fields of STATUS, FABRIC_ERROR and ERROR_TILE are likewise
-not ordered against core events of the same few cycles.
 
-A TILE write is answered once the core domain has decided whether the queue
-can take the command. A refused command, for a full queue or a core domain
-in reset, changes no register, no queue entry and no TILE read value, so
-software can repeat it until it is queued. Quads pair with commands by
-order, so the quad source can go on sending while software repeats a
-command.
+The core-domain fields of STATUS, FABRIC_ERROR and ERROR_TILE are taken at
+the cfg_clk edge at which the read address is accepted, and they lag the
+core domain. The lag of each field, in core_clk cycles, is given in the
+following table. A core event at a core_clk edge that changes a field shows
+in every read accepted at a cfg_clk edge at least that many cycles after
+it, and in no read accepted earlier.
+
+========================  ======================================  ===
+Field                     Core event                              Lag
+========================  ======================================  ===
+CORE_RESET                Edge A3 or R3 of section 7.1            1
+QUEUE_COUNT               A command enters or leaves the queue    1
+IDLE, falling             A command enters the queue              1
+IDLE, falling             A quad is accepted                      2
+IDLE, rising              The last drain beat is taken, with no   3
+                          command, quad or load pending
+FABRIC_ERROR, ERROR_TILE  An erroneous load completes             3
+========================  ======================================  ===
+
+A command enters the queue one core_clk cycle before its OKAY response
+becomes valid, so a read accepted at or after the edge at which
+``axil_bvalid`` rises counts it until it leaves the queue. An erroneous
+load completes more than 3 core_clk cycles before its tile's first drain
+beat is offered, so a read accepted from then on shows the error until
+software clears it.
+
+A TILE write with all four strobes set is answered at the second cfg_clk
+edge after its acceptance, once the core domain has decided whether the
+queue can take the command. It is answered at the first edge instead when
+the core domain is already in reset. A refused command, for a full queue
+or a core domain in reset, changes no register, no queue entry and no TILE
+read value, so software can repeat it until it is queued. Quads pair with
+commands by order, so the quad source can go on sending while software
+repeats a command.
 
 6.3 Two Quads on One Site
 -------------------------
 
 The pipeline is in order, so writes to the tile buffer follow acceptance
 order, and the drained data equal the result of applying the quads one by
-one in that order. A merged quad waits before its read while an earlier
-quad to its site is less than 8 cycles ahead of it, and is forwarded the
-data of a quad 8 or 9 cycles ahead (the Datasheet, section 7.3). Merged
-quads to one site therefore issue at least 8 cycles apart. An opaque quad
-never waits. These waits show at the ports only as ``quad_ready`` low.
+one in that order. At LANES = 4 a merged quad waits before its read while
+an earlier quad to its site is less than 8 cycles ahead of it, and is
+forwarded the data of a quad 8 or 9 cycles ahead (the Datasheet, section
+7.3). With LANES below 4 the write is at the end of cycle 11, so a merged
+quad waits while an earlier quad to its site is less than 9 cycles ahead,
+is forwarded from quads 9 and 10 cycles ahead, and is written 12 cycles
+after acceptance. Merged quads to one site therefore issue at least 8
+cycles apart at LANES = 4 and at least 9 cycles apart with fewer lanes. An
+opaque quad never waits. These waits show at the ports only as
+``quad_ready`` low.
 
 6.4 Two Commands for One Tile
 -----------------------------
@@ -664,5 +708,6 @@ read 0 after the reset until the next error event.
 
 A TILE write whose response has not been sent when a cfg reset begins is
 either queued whole, with the values it captured, or has no effect. Its
-response is lost with the reset, and the drains show which outcome took
-place.
+response is lost with the reset. Software cannot tell the two outcomes
+apart, so after a cfg reset that may have cut a TILE write it also resets
+the core domain before it writes the next command.

@@ -85,9 +85,6 @@ of the tile is queued, in a buffer or waiting for its write-back.
 The specification does not state the following, and the model takes the
 rule given.
 
-* A command stays in the queue, and in QUEUE_COUNT, until its session
-  opens. It is resolved when it reaches the head. This allows at most one
-  load queued behind a drain per buffer.
 * The mover runs one drain at a time, in the order of the flushes.
 * A LOAD that is queued behind a drain carries whether the buffer was
   still flushing. If it was not, the drain had been asked for already, and
@@ -107,6 +104,9 @@ the data values of a tile (only their age). The cfg reset is not modelled,
 because a command captures its addresses when it is written. Each channel
 holds 4 messages, and no run overflowed one. The compression block holds 2
 tiles waiting for their write-back and holds off the drain when full.
+The model keeps a command in the queue until its session opens, while the
+block moves it to a free session slot of tile control (the Datasheet,
+section 5.1), so states with four commands outstanding are not modelled.
 
 3. Pipeline Model
 =================

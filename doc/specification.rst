@@ -31,10 +31,13 @@ Item                      Value
 ========================  =================================================
 core_clk                  1,066 MHz, period 0.938 ns
 cfg_clk                   533 MHz, core_clk divided by 2, edges aligned
-Opaque quad rate          1 quad per cycle (opaque, fully covered)
-Merged quad rate          1 quad per 2 cycles, site reuse no sooner than 4
-                          quads
+Opaque quad rate          1 quad per cycle (opaque, fully covered) at
+                          LANES = 4, LANES/4 of that with fewer lanes
+Merged quad rate          1 quad per 2 cycles at LANES = 4 and 4 quads
+                          per 9 cycles at LANES = 2 and 3, site reuse no
+                          sooner than 4 quads
 Latency                   11 cycles from acceptance to the tile-buffer write
+                          at LANES = 4, 12 with fewer lanes
 Pixel lanes               ``LANES`` parameter, 2 to 4, default 4
 Tile buffer               six ``sram_1r1w_128x64`` macros, 6 KiB
 Tolerated fabric latency  100 cycles from read address to first data beat
@@ -262,9 +265,10 @@ Cycle  Unit                   Work
 10     tile buffer            write with mask (captured at the end)
 =====  =====================  ================================================
 
-A quad is written 11 cycles after its acceptance, against a limit of 14.
-The read data register (end of cycle 2) and the write (end of cycle 10) are
-8 cycles apart. Stages that timing calls for are added only before cycle 1,
+At LANES = 4 a quad is written 11 cycles after its acceptance, against a
+limit of 14. The read data register (end of cycle 2) and the write (end of
+cycle 10) are 8 cycles apart. With fewer lanes the write is one cycle later
+(section 7.3). Stages that timing calls for are added only before cycle 1,
 so that the hazard window does not grow.
 
 7.2 Coverage and Opaque Quads
@@ -279,10 +283,11 @@ to luma. A quad with no covered pixel issues and writes nothing.
 7.3 Hazard Tracker
 ------------------
 
-The tracker keeps the buffer, site and write lanes of each quad in cycles 2
-to 10. In cycle 1 a merged quad is compared with the quads in cycles 2 to
-8, and waits in cycle 1 while any of them writes its site. An opaque quad
-never waits, because its write cannot overtake an earlier one.
+At LANES = 4 the tracker keeps the buffer, site and write lanes of each
+quad in cycles 2 to 10. In cycle 1 a merged quad is compared with the quads
+in cycles 2 to 8, and waits in cycle 1 while any of them writes its site.
+An opaque quad never waits, because its write cannot overtake an earlier
+one.
 
 A merged quad that issues while an earlier quad to its site is in cycle 9
 or 10 reads the old word, so the data are forwarded lane by lane into its
@@ -293,6 +298,13 @@ at the least. Merged quads to other sites issue one per cycle, so a stream
 in which a site recurs no sooner than four quads later runs at one merged
 quad per two cycles.
 
+With LANES below 4 the write is at the end of cycle 11, so a merged quad
+waits while an earlier quad to its site is less than 9 cycles ahead, is
+forwarded from quads 9 and 10 cycles ahead, and is written 12 cycles after
+acceptance. Merged quads to one site then issue at least 9 cycles apart,
+and a stream in which a site recurs every four quads runs at 4 quads in 9
+cycles at LANES = 2 and 3, within the issue rate of section 7.4.
+
 ``quad_ready`` comes from a flop, so the input has a two-entry skid buffer
 that takes the quad in flight when a stall begins.
 
@@ -300,8 +312,14 @@ that takes the quad in flight when a stall begins.
 ---------------
 
 With LANES below 4, the per-pixel units of cycles 3 to 9 sit between a
-quad-to-lane and a lane-to-quad gearbox, each quad takes 4/LANES cycles
-rounded up, and the chroma sum collects the quad's pixels over the beats.
+quad-to-lane and a lane-to-quad gearbox. The lanes take the pixels of
+successive quads in order with no gap, so every quad spans two beats and
+the quads issue at LANES/4 of one a cycle: every second cycle at LANES = 2,
+and 3 quads in every 4 cycles at LANES = 3. At LANES = 3 a beat can carry
+the last pixels of one quad and the first pixels of the next. Each lane
+then takes the destination chroma and merge select of its own quad, and
+the chroma sums are split at the lanes that end a quad. A quad issues only
+when its first beat has a free lane.
 
 8. Arithmetic
 =============
@@ -388,11 +406,12 @@ A tile is fetched as 48 requests of two beats (96 beats, 64 luma and 32
 chroma), in the order luma row 2k, luma row 2k+1, chroma row k, for k = 0
 to 15. Requests go out as soon as the tile's buffer is assigned, as fast as
 ``fab_arready`` allows. Each SRAM has a two-beat load buffer, refilled word
-by word, and ``fab_rready`` is high when the buffer of the next returning
-beat has room. Each word is registered on its way to the SRAM, so it is
-written one cycle after it leaves the load buffer, and never later than the
-cycle in which the load completes. The three SRAMs are written together, so
-a tile loads in about 134 cycles plus the fabric latency.
+by word. ``fab_rready`` is low while no load is active, and during a load it
+is high when the buffer of the next returning beat has room. Each word is
+registered on its way to the SRAM, so it is written one cycle after it
+leaves the load buffer, and never later than the cycle in which the load
+completes. The three SRAMs are written together, so a tile loads in about
+134 cycles plus the fabric latency.
 
 9.2 Fabric Errors
 -----------------
@@ -401,7 +420,7 @@ A beat with a response other than OKAY is written as received, and the tile
 completes as usual. Each such tile sets the sticky FABRIC_ERROR bit in
 STATUS when its load completes. From release 1.1 on, the ERROR_TILE
 register names the first such tile since FABRIC_ERROR was last clear and
-shows whether another one followed (the Termite-ROP Interface
+shows whether a later load erred (the Termite-ROP Interface
 Specification, section 5.3).
 
 The mover's own tile fields belong to the tile being drained, and the next
@@ -565,7 +584,11 @@ Bandwidth per link          3,072 bytes / 240.1 ns, about 12.8 GB/s
 ---------------
 
 The pixel rates at LANES = 4 and 1,066 MHz are given in the following
-table. With fewer lanes they scale by LANES/4.
+table. With fewer lanes the opaque rate scales by LANES/4, to 750 quads
+per kcycle at LANES = 3 and 500 at LANES = 2. The merged rate with a site
+every 4 quads is then bound by the same-site spacing of 9 cycles (section
+13.5), 4 quads in 9 cycles, which is above LANES/4 of the rate at
+LANES = 4.
 
 ==========================  ==========  ==================================
 Quads                       Per cycle   Pixels per second
@@ -599,13 +622,13 @@ is within the 128-cycle floor.
 13.5 Hazard Spacing
 -------------------
 
-The read data register is loaded at the end of cycle 2 and the write is
-captured at the end of cycle 10, 8 cycles later. A merged quad that waits
-while an earlier quad to its site is in cycles 2 to 8 therefore issues at
-least 8 cycles after it. When a site recurs every d quads, d quads issue in
-every 8 cycles, up to one quad per cycle at d = 8. The merged rate for a
-site that recurs every 4 quads is given in the following table for three
-pipeline choices.
+At LANES = 4 the read data register is loaded at the end of cycle 2 and the
+write is captured at the end of cycle 10, 8 cycles later. A merged quad that
+waits while an earlier quad to its site is in cycles 2 to 8 therefore issues
+at least 8 cycles after it. When a site recurs every d quads, d quads issue
+in every 8 cycles, up to one quad per cycle at d = 8. The merged rate at
+LANES = 4 for a site that recurs every 4 quads is given in the following
+table for three pipeline choices.
 
 ========================================  =======  ====================
 Pipeline choice                           Spacing  Merged quads per
@@ -616,14 +639,23 @@ Forwarding from the write stage only      9        1,000 x 4/9 = 444
 Forwarding at spacings 8 and 9 (used)     8        1,000 x 4/8 = 500
 ========================================  =======  ====================
 
+With LANES below 4 the write is captured at the end of cycle 11, so the
+spacing is 9 cycles, with forwarding at spacings 9 and 10 (section 7.3).
+Merged quads to one site issue at least 9 cycles apart at LANES = 2 and 3,
+which gives 111 merged quads per kcycle with one site. A site that recurs
+every 4 quads gives 4 quads in 9 cycles (444 per kcycle) at both, which is
+within the issue rate of section 7.4.
+
 13.6 Latency
 ------------
 
-A quad is written at the end of cycle 10, 11 cycles after its acceptance.
-Against the limit of 14 cycles this leaves 3 cycles. At 0.938 ns the
-latency is 10.3 ns against 13.1 ns. The spare cycles can only be spent
-before cycle 1, because a stage between the read and the write would widen
-the hazard window of section 13.5.
+At LANES = 4 a quad is written at the end of cycle 10, 11 cycles after its
+acceptance. Against the limit of 14 cycles this leaves 3 cycles. At
+0.938 ns the latency is 10.3 ns against 13.1 ns. With LANES below 4 the
+write is at the end of cycle 11, 12 cycles after acceptance, which leaves
+2 cycles. The spare cycles can only be spent before cycle 1, because a
+stage between the read and the write would widen the hazard window of
+section 13.5.
 
 13.7 Stage Timing at SS
 -----------------------
@@ -801,13 +833,18 @@ Release 1.0 reports a fabric read error only as the sticky FABRIC_ERROR bit,
 so software cannot tell which tile received the bad data. Release 1.1 adds
 one read-only register in the cfg domain, ERROR_TILE at offset 0x08, which
 holds the column and row of the first tile whose load erred since
-FABRIC_ERROR was last clear, and a MULTIPLE bit that is set when another
-tile erred after it. With MULTIPLE clear, software renders the named tile
-again. With MULTIPLE set, it renders the whole pass again, because more than
-one tile is bad (a wrong base address gives DECERR on every tile). Either
-way a core reset comes first, so that no command reuses a buffer that holds
-the bad data. The register's rules are given in the Termite-ROP Interface
-Specification, section 5.3, and its logic in sections 9.2 and 11.1.
+FABRIC_ERROR was last clear, and a MULTIPLE bit that is set when a later
+load erred, of that tile or another. With MULTIPLE clear, software renders
+the named tile again. With MULTIPLE set, it renders the whole pass again,
+because more than one load erred (a wrong base address gives DECERR on
+every tile). Either way a core reset comes first, so that no command reuses
+a buffer that holds the bad data. The erroneous tile still drains and is
+written back, so software restores its destination in memory from before
+the pass before it renders it again. Rendering it on the written-back tile
+would apply its quads twice, and the same holds for every tile of a pass
+rendered again with MULTIPLE set. The register's rules are given in the
+Termite-ROP Interface Specification, section 5.3, and its logic in sections
+9.2 and 11.1.
 
 ID takes a new value, given in the following table with the release it
 identifies.

@@ -86,8 +86,11 @@ record       no ``runs/signoff.csv`` yet
 The worst setup path starts with ``clone11028``, an HB4xp67 hold delay cell
 that the clock tree stage's setup repair used as a clone driver (162 ps of
 its 891 ps). The delay cells are allowed for the whole repair since run
-r07, not only for hold. Shift mode passes with 6.36 ns of setup slack, which
-also bounds the flow's ``scan_en`` multicycle (``stage_setup.tcl``).
+r07, not only for hold. Shift mode passes with 6.36 ns of setup slack.
+That mode held ``scan_en`` at 1 by case analysis, so it did not time
+``scan_en`` and did not bound the flow's ``scan_en`` multicycle
+(``stage_setup.tcl``). Shift mode leaves ``scan_en`` free from commit
+e9d3186 on (run r37).
 
 The project's own checks on the routed database passed for scan shift,
 reset, latency, fan-out and Vt mix. The drain link models failed:
