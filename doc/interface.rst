@@ -218,8 +218,9 @@ The slave follows the AXI4-Lite protocol with the following behaviour.
   ``axil_awready`` and ``axil_wready`` stay low until its response has been
   taken, so the next write is accepted only after that.
 * ``axil_bvalid`` rises at the first cfg_clk edge after a write is
-  accepted. A TILE write with all four strobes set waits for the core
-  domain's decision instead (section 6.2).
+  accepted, unless a cfg reset cuts the write (section 7.1). A TILE write
+  with all four strobes set waits for the core domain's decision instead
+  (section 6.2).
 * The slave takes one read at a time. ``axil_arready`` is low while a read
   response is waiting. The read data and response are taken from the
   register at the edge at which the read address is accepted.
@@ -592,8 +593,9 @@ software clears it.
 
 A TILE write with all four strobes set is answered at the second cfg_clk
 edge after its acceptance, once the core domain has decided whether the
-queue can take the command. It is answered at the first edge instead when
-the core domain is already in reset. A refused command, for a full queue
+queue can take the command. It is answered at the first edge instead, with
+SLVERR, when the core domain is in reset in the core_clk cycle before that
+edge. A refused command, for a full queue
 or a core domain in reset, changes no register, no queue entry and no TILE
 read value, so software can repeat it until it is queued. Quads pair with
 commands by order, so the quad source can go on sending while software
