@@ -22,11 +22,17 @@ report_stage 6_eco_before
 # The setup margin also covers the loss when every net is routed again
 # (9.8 ps of claimed slack on run r13).
 # A round runs whenever setup at SS or hold at FF is under eco_target_ps,
-# the margin that the release keeps at sign-off.
+# the margin that the release keeps at sign-off, or a pin breaks its slew
+# or capacitance limit. Detailed routing can push a net that global route
+# left within its limit over it (an SRAM read data net at 327.1 ps against
+# 320 on run r37), so the round's repair_design keeps a slew margin, and
+# each repair runs only for the figure that is short, to change as few
+# cells as it can.
 set eco_rounds       4
 set eco_setup_margin 20
 set eco_hold_margin  10
 set eco_target_ps    5
+set eco_slew_margin  3
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -237,12 +243,15 @@ set total_touched 0
 while {$round < $eco_rounds} {
   set setup_ps [worst_slack_ps ss max]
   set hold_ps  [worst_slack_ps ff min]
-  if {$setup_ps >= $eco_target_ps && $hold_ps >= $eco_target_ps} {
-    puts [format "eco: setup %+.1f ps and hold %+.1f ps reach the target after %d rounds" \
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$setup_ps >= $eco_target_ps && $hold_ps >= $eco_target_ps && $electrical == 0} {
+    puts [format "eco: setup %+.1f ps and hold %+.1f ps reach the target, no slew or capacitance violation, after %d rounds" \
             $setup_ps $hold_ps $round]
     break
   }
   incr round
+  puts [format "eco: round %d for setup %+.1f ps, hold %+.1f ps and %d slew or capacitance violations" \
+          $round $setup_ps $hold_ps $electrical]
 
   set signatures [dict create]
   foreach net [$block getNets] {
@@ -261,16 +270,22 @@ while {$round < $eco_rounds} {
 
   if {$round == 1} {
     puts "eco: [buffer_inputs] input ports buffered"
-    repair_design
+  }
+  if {$round == 1 || $electrical > 0} {
+    repair_design -slew_margin $eco_slew_margin
   }
   # Buffer removal, rebuffering and cloning rebuild nets from global routes
   # that the routed database doesn't hold (RSZ-0074 on runs r10 and r11),
   # so the setup repair sizes, swaps Vt and swaps pins only, which keeps
   # every net's wires
-  puts "eco: [swap_gate_vt $eco_setup_margin] clock gates to LVT"
-  repair_timing -setup -setup_margin $eco_setup_margin \
-    -skip_buffer_removal -skip_buffering -skip_gate_cloning
-  repair_hold $eco_hold_margin
+  if {$setup_ps < $eco_target_ps} {
+    puts "eco: [swap_gate_vt $eco_setup_margin] clock gates to LVT"
+    repair_timing -setup -setup_margin $eco_setup_margin \
+      -skip_buffer_removal -skip_buffering -skip_gate_cloning
+  }
+  if {$hold_ps < $eco_target_ps} {
+    repair_hold $eco_hold_margin
+  }
 
   # Cells that the repair left alone are locked, so that legalisation moves
   # only new and resized cells and keeps the others' wires
