@@ -88,6 +88,52 @@ proc buffer_inputs {} {
   return $buffered
 }
 
+# A load pin over its slew limit on the routed extraction gets a buffer
+# beside its net's driver. repair_design judges the routed nets by wire
+# load models (EST-0027) and left run r37's SRAM read data net at 327.1 ps,
+# and an SRAM output cannot be resized.
+proc buffer_slew_nets {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  set pins [lsort -unique $pins]
+  if {[llength $pins] == 0 && [sta::max_slew_violation_count] > 0} {
+    error "eco: [sta::max_slew_violation_count] slew violations, none read from the report"
+  }
+  set nets [dict create]
+  foreach pin $pins {
+    set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]]
+    dict set nets [get_full_name $net] $net
+  }
+  set buffered 0
+  dict for {name net} $nets {
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      error "eco: slew violation on $name, which has no driving pin"
+    }
+    set iterm [sta::sta_to_db_pin $driver]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      error "eco: driver [get_full_name $driver] of $name is not in the database"
+    }
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_R -location $location \
+      -buffer_name eco_slew_buffer_$buffered -net_name eco_slew_buffer_net_$buffered
+    puts "eco: $name over its slew limit, buffered beside its driver"
+    incr buffered
+  }
+  return $buffered
+}
+
 # Nets on the cells around the changed ones. The router works out the pin
 # access of every cell next to a changed one again, and a pin that the old
 # wires of untouched nets box in stops it (DRT-1231 on a flop's D pin beside
@@ -273,6 +319,9 @@ while {$round < $eco_rounds} {
   }
   if {$round == 1 || $electrical > 0} {
     repair_design -slew_margin $eco_slew_margin
+  }
+  if {[sta::max_slew_violation_count] > 0} {
+    puts "eco: [buffer_slew_nets] nets buffered for slew"
   }
   # Buffer removal, rebuffering and cloning rebuild nets from global routes
   # that the routed database doesn't hold (RSZ-0074 on runs r10 and r11),
