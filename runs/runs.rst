@@ -399,3 +399,53 @@ tie cells spread.
      - 0
      - 7,465.0
      - r35_release_candidate.rst
+   * - r36
+     - e9d3186
+     - scan_en free in shift mode, global route hold margin 15 ps; stopped in detailed route to free memory, as the next commit changed the LANES 4 netlist
+     - +13.5
+     - 0
+     - +15.0
+     - 0
+     - -
+     - 7,476.2
+     - r36_lanes_scan_enable.rst
+   * - r37
+     - d4df6f5
+     - LANES 3 rate; clean clone, no ECO round needed; whole sign-off fails electrical alone (one SRAM read data pin 327.1 ps against 320 ps at SS), port register skew 28.2 ps, 37.415 mW, every own check passed
+     - +14.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 7,492.7
+     - r36_lanes_scan_enable.rst
+   * - r37b
+     - b8b1c59
+     - ECO stage rerun in r37's folder with slew rounds; repair_design changed nothing in four rounds; sign-off as r37
+     - +14.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 7,492.7
+     - r36_lanes_scan_enable.rst
+   * - r37c
+     - 5293371
+     - ECO stage rerun in r37's folder, one buffer on the SRAM net; router stopped on DRT-1231 twice, stopped in the full reroute fallback, no verdict
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r36_lanes_scan_enable.rst
+   * - r38
+     - 5293371
+     - clean clone; detailed route +8.4 ps and +4.5 ps, ECO round of 59 cells and 2,472 nets running when the session's work was landed, no verdict
+     - +8.4
+     - 0
+     - +4.5
+     - 0
+     - -
+     - 7,489.9
+     - r36_lanes_scan_enable.rst

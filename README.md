@@ -10,12 +10,13 @@ is hardened flat on ASAP7 at 1,066 MHz (core_clk) with a 533 MHz AXI4-Lite
 configuration clock, in an L-shaped outline whose north-east notch holds the
 compression block.
 
-![Routed layout](runs/r27_final.png)
+![Routed layout](runs/r37_final.png)
 
-The routed block of release 1.1, run r27 (commit 7ecafe2), 198.720 x
-124.200 um. The six tile-buffer SRAMs stand in mirrored pairs along the
-south of the L, and the drain pins sit on the notch edges. Release 1.0's
-layout (run r17, commit 3bd738d) is `runs/r17_final.png`.
+The routed block of run r37 (commit d4df6f5, release 1.2 under way),
+198.720 x 124.200 um. The six tile-buffer SRAMs stand in mirrored pairs
+along the south of the L, and the drain pins sit on the notch edges.
+Release 1.1's layout (run r27, commit 7ecafe2) is `runs/r27_final.png`,
+and release 1.0's (run r17, commit 3bd738d) `runs/r17_final.png`.
 
 ## Status
 
@@ -31,7 +32,7 @@ builds this mainline from synthesis to GDS and signs it off
 (`signoff/termite_rop.toml`); the ECO of release 1.1 is no longer part of
 the mainline build, and its generic machinery (`eco/`) stays for the next
 functional ECO. The sign-off configuration carries the goal `power_mw` at
-most 39.0; `signoff/pending` is empty.
+most 39.0; `signoff/pending` holds one row, the slew miss of run r37.
 
 Done for release 1.2 so far:
 - The fold (commits 2df3cc0 and d7ecc47). `signoff run --only
@@ -75,34 +76,47 @@ Done for release 1.2 so far:
   `flow/handoff/released.lef`, written by run r29 from a clean clone of
   7ecafe2.
 
-Run r34, a clean clone of 18a76ca, is the latest whole sign-off
-(`runs/r30_gated_builds.rst`, section 4): 37.45 mW at TT against the goal
-of 39.0 mW, every check but clocks passed, every own check passed, and
-`make handoff` found the abstract equal to release 1.1's. It failed on
-port register skew at SS, 58.7 ps against 46.9 ps, on one register
-(`pipeline.write.copy_lanes[53]`) behind the write stage's copy gate,
-whose clock pin the tree builder feeds through a chain of its own delay
-buffers. The tree stage's gate balance delayed only early subtrees.
+Run r34 (18a76ca) failed sign-off on port register skew, 58.7 ps against
+46.9 ps at SS, behind the write stage's copy gate. Commit 05cd874 moves the
+clock pin of a gate whose port-path registers come more than 30 ps after
+the mean up its feed on the tree stage (datasheet section 16.2); run r35's
+ECO stage stopped on DRT-1231 without a verdict, and the diagnostic r35b
+passed clocks at 23.4 ps (`runs/r35_release_candidate.rst`).
 
-Commit 05cd874 moves the clock pin of a gate whose port-path registers
-come more than 30 ps after the mean up its feed on the tree stage
-(datasheet section 16.2). On this netlist it moved the write stage's copy
-gate and the mover's tile gate. Run r35, `make signoff` from a clean
-clone of 05cd874, routed with core_clk port register skew of 23.4 ps at
-SS (flow extraction), but its ECO stage's router stopped twice on
-DRT-1231 and the run was stopped without a verdict. Run r35b, a
-diagnostic that signed off r35's detailed-route database in place of the
-ECO stage's, failed only the record check (power 37.45 mW against the
-43.25 mW that `runs/signoff.csv` holds from release 1.0): clocks passed
-with 23.4 ps of port register skew, setup was +10.9 ps at SS and hold
-+4.4 ps at FF, and every own check passed
-(`runs/r35_release_candidate.rst`). Hold is 0.6 ps under the flow's +5 ps
-target there, which the ECO stage is to meet, so r35b is no release run.
+The change set of `runs/r36_lanes_scan_enable.rst` follows, to be laid out
+and signed off once:
+- LANES 3 ran at half the quad rate: every quad took two whole beats.
+  Commit d4df6f5 lets the lanes take the quads' pixels with no gap, so 3
+  quads issue in 4 cycles (datasheet section 7.4). The locked testbench's
+  hazard run at `+lanes=3` failed before (quads 2129 to 2160 in 63 cycles,
+  specified 43) and passes after, and `tests/run_lanes.sh` runs the hazard
+  case at LANES 2 and 3.
+- Shift mode held `scan_en` at 1, so no sign-off mode timed it. Commit
+  e9d3186 leaves it free in shift mode, and sign-off times it from its port
+  at 100 MHz into every SE pin (run r37: setup +6.03 ns at SS, the shift
+  mode's worst path; hold +41.2 ps at FF, read with sta on sign-off's FF
+  SPEF). `tests/check_scan_enable_timing.sh` fails on an SDC that holds it.
+- The ECO stage also repairs slew and capacitance misses (commits b8b1c59
+  and 5293371), since run r37, a clean clone of d4df6f5, failed sign-off's
+  electrical check alone on one SRAM read data pin at 327.1 ps against
+  320 ps after detailed routing, with setup +14.5 ps and hold +7.6 ps.
 
-Open: a release run of 05cd874 (or a later commit) that completes: SIGNOFF
-PASS from `make signoff SIGNOFF_FLAGS=--record` in a clean clone, its
-hand-off, the renewed `runs/signoff.csv`, the tag v1.2 and the integration
-notes' release 1.2 figures. See "Closed and open" below.
+Run r37, a clean clone of d4df6f5, is the latest whole sign-off. It failed
+electrical alone, on the one slew pin above; every other check passed,
+clocks at 28.2 ps of core_clk port register skew at SS, power at 37.415 mW
+against the goal of 39.0, setup +14.5 ps at SS and hold +7.6 ps at FF, and
+every own check passed. That miss stands in `signoff/pending`. The later
+commits change only the ECO stage, documents and tests. Runs r37b and
+r37c reran the ECO stage in r37's folder: r37b changed nothing, and r37c
+buffered the net and was stopped when its router met DRT-1231 twice and
+fell back to a full reroute. Run r38, a clean clone of 5293371, reached
+detailed route with +8.4 ps of setup and +4.5 ps of hold and was in its
+ECO round (59 cells, 2,472 nets to route again) when the session's work
+was landed, with no verdict.
+
+Open: a release run that completes with SIGNOFF PASS, its hand-off, the
+renewed `runs/signoff.csv`, the tag v1.2 and the integration notes'
+release 1.2 figures. See "Closed and open" below.
 
 ## Releases
 
@@ -250,23 +264,47 @@ Closed:
   every bench run (`tests/run_sram_reads.sh`, in CI).
 - RTL freeze and the frozen outline; the review findings R1 to R8 and C1
   to C6 (`doc/design_review.rst`); the protocol models (`make model`); the
-  flow's stops on bad inputs (`tests/flow_stops_fault.sh`, in CI); the
-  flow's `scan_en` multicycle, timed for real by sign-off's shift mode.
+  flow's stops on bad inputs (`tests/flow_stops_fault.sh`, in CI).
+- The LANES 3 quad rate (commit d4df6f5): 750 opaque quads per kcycle and
+  the hazard run's acceptance windows within LANES/4 of one quad a cycle,
+  with the hazard case run at LANES 2 and 3 in CI (`tests/run_lanes.sh`).
+- `scan_en` timed by sign-off in shift mode from commit e9d3186 (run r37),
+  and the flow's `scan_en` multicycle with it, with
+  `tests/check_scan_enable_timing.sh` in CI and its fault case.
+- The interface documents' open points: recovery after a fabric error,
+  the power-up reset order, `fab_rready` with no load, IDLE in a core
+  reset, outstanding commands in the protocol models, MULTIPLE, a cfg reset
+  that cuts a TILE write, two frames at one position, the hazard rules and
+  latency with fewer lanes, the write response, TILE answer and status
+  lags in cycles, TILE read access and the quad source's reset.
 
 Open, and weaknesses:
 - Release 1.2 (datasheet section 16): no whole sign-off of a flow's own
-  final database has passed yet. Run r34 (18a76ca) missed port register
-  skew (58.7 ps against 46.9 ps at SS, the last flop of scan chain 2
-  behind a late gated subtree); commit 05cd874 moves such gates, and the
-  diagnostic r35b passed every check but record on its detailed-route
-  database (23.4 ps), while the release run r35 was stopped in its ECO
-  stage. The release run, its hand-off, the tag v1.2 and the renewed
-  `runs/signoff.csv` are not done. The power goal (37.45 mW on r34 and
-  r35b) and the abstract's equality (r34) were met.
+  final database has passed yet. The latest, run r37 (d4df6f5), failed
+  only on one SRAM read data pin's slew (327.1 ps against 320 ps at SS),
+  which `signoff/pending` lists; the ECO stage's fix (5293371) has no
+  sign-off yet. The release run, its hand-off, the tag v1.2 and the renewed
+  `runs/signoff.csv` are not done. The power goal (37.415 mW on r37) and
+  the abstract's equality (r34, r35b) were met.
+- Detailed routing takes hold at FF well below the global route's: run r38
+  went from +15.0 ps to +4.5 ps, so the +15 ps hold margin of global route
+  does not keep the ECO stage from running.
 - The ECO stage's router stopped on DRT-1231 twice in one round on run
-  r35 (a blend digit flop's D and a source delay flop's SI), each stop a
-  routing attempt of 30 to 45 minutes; the stage routes again, and falls
-  back to a full reroute, but nothing bounds its time.
+  r35 (a blend digit flop's D and a source delay flop's SI), and once on
+  run r37c (`queue.entry_chroma_addr[32]/SE`, after one buffer was added),
+  each stop a routing attempt of 20 to 45 minutes. The stage retries once
+  and then reroutes every net, which bounds the number of attempts but
+  not their time.
+- The status lags and TILE answer of the Interface Specification, section
+  6.2, were derived from the RTL and then measured by a probe testbench
+  outside the repository on nine runs of the locked bench. The probe is not
+  in CI, and it did not reach an erroneous load completing in a core or cfg
+  reset.
+- LANES 3 was measured only in simulation (a probe testbench outside the
+  repository, and the locked bench through `tests/run_lanes.sh`); it is not
+  synthesized or timed, as only LANES 4 is laid out. With the source
+  offering a quad every cycle, a third of the quads wait in the skid
+  buffer and are written 15 cycles after acceptance, which is contention.
 - Sign-off's rtl check could not pair the registers of the RTL and the
   netlist with the destination converter's term registers gated (runs r31
   and r33); those registers run on the free clock since commit 18a76ca
@@ -356,18 +394,19 @@ The test command, which CI runs, is
 It runs the model's unit checks, a document check, `signoff run --only
 lock,design,bench,coverage,mutants`, the load-capture proof
 (`tests/formal/run_load_capture.sh`) and the index reset proof
-(`tests/formal/run_index_reset.sh`), each with its fault case, the
-testbench at LANES 2 and 3, the SRAM
-read check of every bench run with its failure on a bad wrapper, the
-four-state reset run and the latency run (Icarus), synthesis, the flow
-through placement (which stops on an unconstrained endpoint, a constraint that
-matches nothing, an illegal macro or an unconnected supply), the floorplan and
-scan check with its failure on a bad database, the constraint check with its
-failure on an unbounded reset, the fan-out and Vt check, a scan shift
-simulation through every chain, and `signoff run --early` on the placed
-database (20 steps). CI passed its 22 steps in 369 s in a fresh clone of
-commit 19a0586, before the fold removed the two steps of the patched copy. It
-places without timing-driven iterations to stay near 20 minutes;
+(`tests/formal/run_index_reset.sh`), each with its fault case, the gate
+duty check with its fault case, the testbench at LANES 2 and 3 with the
+hazard case, the SRAM read check of every bench run with its failure on a
+bad wrapper, the four-state reset run and the latency run (Icarus),
+synthesis, the flow through placement (which stops on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), the floorplan and scan check with its failure on a bad
+database, the constraint check with its failure on an unbounded reset, the
+shift-mode check that `scan_en` is timed into every SE pin with its failure
+on an SDC that holds it, the fan-out and Vt check, a scan shift simulation
+through every chain, and `signoff run --early` on the placed database (23
+steps). The landing of commit 9b4e685 passed CI in 1,675 s. It places
+without timing-driven iterations to stay near 20 minutes;
 the run records use timing-driven placement (`make -f flow/pnr.mk place`).
 
 Other targets: `make` (every stage to GDS and the hand-off views),
