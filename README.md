@@ -83,8 +83,8 @@ the mean up its feed on the tree stage (datasheet section 16.2); run r35's
 ECO stage stopped on DRT-1231 without a verdict, and the diagnostic r35b
 passed clocks at 23.4 ps (`runs/r35_release_candidate.rst`).
 
-The change set of `runs/r36_lanes_scan_enable.rst` follows, to be laid out
-and signed off once:
+The change set of `runs/r36_lanes_scan_enable.rst` was laid out and signed
+off once, in run r37:
 - LANES 3 ran at half the quad rate: every quad took two whole beats.
   Commit d4df6f5 lets the lanes take the quads' pixels with no gap, so 3
   quads issue in 4 cycles (datasheet section 7.4). The locked testbench's
@@ -141,31 +141,33 @@ r17, the clean rebuild of commit 3bd738d (`runs/r17_clean_rebuild.rst`),
 where a row names no other run. Release 1.1's column is the release run
 r27 of commit 7ecafe2, from its whole sign-off run of the ECO and its own
 checks; its record and netlist equal those of run r25, which gave the
-figures that sign-off does not print (`runs/r24_release_1_1.rst`).
+figures that sign-off does not print (`runs/r24_release_1_1.rst`). The
+main column is run r37, a clean clone of d4df6f5, whose sign-off failed
+electrical alone (`runs/r36_lanes_scan_enable.rst`); it is no release.
 
-| Target | Requirement | Release 1.0 (3bd738d, r17) | Release 1.1 (7ecafe2, r27) |
-|---|---|---|---|
-| Opaque quad rate | 1,000 per kcycle | 1,000 (3bd738d, r17 whole sign-off, bench) | 1,000 |
-| Merged quad rate | 500 per kcycle | 667 (3bd738d, r17 whole sign-off, bench) | 667 |
-| Latency, acceptance to tile-buffer write | at most 14 cycles | 11 (3bd738d, r17, `scripts/check_latency.sh`) | 11 |
-| Standard cells | about 50,000 (estimate) | 51,063 routed (41,361 synthesized) | 51,436 routed (467 added, 94 removed) |
-| Die area | at most 24,682 um2 | 24,681 um2 (198.720 x 124.200 um) | 24,681 um2, outline unchanged |
-| Setup at SS, func mode | met | +1.6 ps | +15.4 ps |
-| Hold at FF and SS | met | +2.8 ps at FF, +15.1 ps at SS | +6.0 ps at FF, +14.5 ps at SS |
-| Shift mode at 100 MHz | met | setup +6.40 ns, hold +2.8 ps at FF | setup +6.42 ns, hold +6.0 ps at FF |
-| Clock pin slew at TT | at most 60 ps | 31.5 ps | 31.6 ps |
-| Port register skew | 5% or 30 ps | 41.7 ps of 46.9 (core_clk, FF) | 41.7 ps of 46.9 (core_clk, FF) |
-| Static IR drop | 3% per rail | VDD 1.34%, VSS 1.30% (9.09 mV; estimate) | 1.34% (9.37 mV; estimate) |
-| Power, workload | none | 43.3 mW at TT (estimate) | 43.3 mW at TT (estimate) |
-| Router violations, DRC, LVS | none | 0, 0 (38,187 markers in 16 stock rules not judged), clean | 0, 0 (38,943 stock markers not judged), clean |
-| Utilisation of the L core | 54% | 53.9% at floorplan, 55.3% placed (3bd738d, r17, `scripts/check_floorplan.py`) | not measured |
-| Outline | 1.6:1, notch 0.4 W x 0.5 H | 198.720 x 124.200 um, box 24,681.0 um2 (c97b816, frozen) | unchanged (frozen check) |
-| Fan-out of datapath flops | at most 32 | 23 (3bd738d, r17 routed, `scripts/check_netlist.py`) | 24 |
-| SLVT share | at most 32% of cells | 2.9% (3bd738d, r17 routed, `scripts/check_netlist.py`) | 2.9% |
-| Scan shift through every chain | every chain | 8 chains, 8,204 flops at 100 MHz (3bd738d, r17 routed, `scripts/check_scan_shift.sh`) | 8 chains, 8,253 flops (chain 6 1,178, chain 7 203) |
-| Drain link timing models | within the 330 ps budget | clock-to-output 229.0 ps at SS (limit 580); `drain_ready` hold -72.5 ps at FF (limit -10), from the mean register arrival (3bd738d, r17 routed, `scripts/check_drain_models.sh`) | clock-to-output 228.7 ps at SS; `drain_ready` hold -72.5 ps at FF |
-| Coverage | 90% lines and branches | 100% and 100%, one exclusion | 100% and 100%, one exclusion |
-| Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20 caught, two survivors | 29 of 30 and 18 of 20 caught; survivor 105 proved equivalent |
+| Target | Requirement | Release 1.0 (3bd738d, r17) | Release 1.1 (7ecafe2, r27) | Main (d4df6f5, r37) |
+|---|---|---|---|---|
+| Opaque quad rate | 1,000 per kcycle | 1,000 (3bd738d, r17 whole sign-off, bench) | 1,000 | 1,000 (bench) |
+| Merged quad rate | 500 per kcycle | 667 (3bd738d, r17 whole sign-off, bench) | 667 | 667 (bench) |
+| Latency, acceptance to tile-buffer write | at most 14 cycles | 11 (3bd738d, r17, `scripts/check_latency.sh`) | 11 | 11 |
+| Standard cells | about 50,000 (estimate) | 51,063 routed (41,361 synthesized) | 51,436 routed (467 added, 94 removed) | 51,693 routed (41,205 synthesized) |
+| Die area | at most 24,682 um2 | 24,681 um2 (198.720 x 124.200 um) | 24,681 um2, outline unchanged | 24,681 um2, outline unchanged |
+| Setup at SS, func mode | met | +1.6 ps | +15.4 ps | +14.5 ps |
+| Hold at FF and SS | met | +2.8 ps at FF, +15.1 ps at SS | +6.0 ps at FF, +14.5 ps at SS | +7.6 ps at FF, +14.5 ps at SS |
+| Shift mode at 100 MHz | met | setup +6.40 ns, hold +2.8 ps at FF | setup +6.42 ns, hold +6.0 ps at FF | setup +6.03 ns (`scan_en`), hold +7.6 ps at FF |
+| Clock pin slew at TT | at most 60 ps | 31.5 ps | 31.6 ps | 37.2 ps |
+| Port register skew | 5% or 30 ps | 41.7 ps of 46.9 (core_clk, FF) | 41.7 ps of 46.9 (core_clk, FF) | 28.2 ps of 46.9 (core_clk, SS) |
+| Static IR drop | 3% per rail | VDD 1.34%, VSS 1.30% (9.09 mV; estimate) | 1.34% (9.37 mV; estimate) | VDD 1.30%, VSS 1.26% (9.13 mV; estimate) |
+| Power, workload | none | 43.3 mW at TT (estimate) | 43.3 mW at TT (estimate) | 37.4 mW at TT (estimate) |
+| Router violations, DRC, LVS | none | 0, 0 (38,187 markers in 16 stock rules not judged), clean | 0, 0 (38,943 stock markers not judged), clean | 0, 0 (38,485 stock markers not judged), clean |
+| Utilisation of the L core | 54% | 53.9% at floorplan, 55.3% placed (3bd738d, r17, `scripts/check_floorplan.py`) | not measured | 47.5% (sign-off figure) |
+| Outline | 1.6:1, notch 0.4 W x 0.5 H | 198.720 x 124.200 um, box 24,681.0 um2 (c97b816, frozen) | unchanged (frozen check) | unchanged |
+| Fan-out of datapath flops | at most 32 | 23 (3bd738d, r17 routed, `scripts/check_netlist.py`) | 24 | 23 |
+| SLVT share | at most 32% of cells | 2.9% (3bd738d, r17 routed, `scripts/check_netlist.py`) | 2.9% | 2.7% |
+| Scan shift through every chain | every chain | 8 chains, 8,204 flops at 100 MHz (3bd738d, r17 routed, `scripts/check_scan_shift.sh`) | 8 chains, 8,253 flops (chain 6 1,178, chain 7 203) | 8 chains, 8,280 flops |
+| Drain link timing models | within the 330 ps budget | clock-to-output 229.0 ps at SS (limit 580); `drain_ready` hold -72.5 ps at FF (limit -10), from the mean register arrival (3bd738d, r17 routed, `scripts/check_drain_models.sh`) | clock-to-output 228.7 ps at SS; `drain_ready` hold -72.5 ps at FF | clock-to-output 230.2 ps at SS; `drain_ready` hold -60.7 ps at FF |
+| Coverage | 90% lines and branches | 100% and 100%, one exclusion | 100% and 100%, one exclusion | 100% and 99.13%, one exclusion |
+| Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20 caught, two survivors | 29 of 30 and 18 of 20 caught; survivor 105 proved equivalent | 100% and 90%; survivors 90 and 104 (control) |
 
 ## Hand-off views
 
